@@ -1,0 +1,232 @@
+Design plan of waterfall_tdm
+============================
+
+waterfall_tdm is the whole data path of the readout concentrator. Eight
+front-end channels each deliver one 32-bit word of two hits per core cycle.
+Each channel drops the hits below its threshold, keeps the hits of triggered
+bunch crossings as packets in its own two-port 512x32 SRAM, and feeds them
+through an alignment window to a packing crossbar. A frame scheduler locks
+to the bunch counter and sends one 384-bit frame per bunch crossing, as
+three 128-bit words, to the serializer beside the east edge. The behaviour
+at the ports and registers is specified in the interface specification.
+This page covers how it is built: units, clocks, memories, floorplan,
+power, and the budgets behind them.
+
+The block is built flat in IHP SG13G2 with OpenROAD-flow-scripts, with our
+own floorplan, pin, power-grid, scan and clock hooks. We don't harden a
+partition. About 29,000 cells and eight SRAMs are a normal flat block, and a
+channel partition would put the 1,024 window bits on a partition edge,
+where an abstract loses antenna and timing information. The design is flat,
+so there is no flat-timing check across levels.
+
+Units
+-----
+
+==================== ====== ======================================================
+Unit                 Copies Function
+==================== ====== ======================================================
+``zs_unit``          8      input registers, threshold compare, compaction of
+                            the survivors of one crossing, one packet per L1A
+``elastic_buffer``   8      admission and truncation, 16-halfword staging FIFO,
+                            SRAM writer and reader, occupancy and watermark
+``sram_2p_512x32``   8      wrapper of RM_IHPSG13_2P_512x32_c2_bm_bist, port A
+                            writes, port B reads
+``align_window``     8      skid FIFO at the crossbar end of the read data,
+                            circular window of ``WINDOW_DEPTH`` halfwords
+``packer``           1      stage A, the slot-pointer loop, registered takes and
+                            slot map
+``xbar``             1      stage B, eight 16-bit slots from the window
+                            halfwords
+``frame_sched``      1      phase, lock and bunch counter, primitive pipeline,
+                            frame assembly, output registers, throttle
+``ring_regs``        1      the 384-bit ring, its shadow and the status mirror
+``ring_cdc``         1      working copy, counters and the handshake between
+                            ``ring_clk`` and ``clk``
+==================== ====== ======================================================
+
+Wrappers keep the kit's cells out of the units: ``sram_2p_512x32`` (BIST
+ports tied off, ``A_DLY`` and ``B_DLY`` tied to 1 as the datasheet asks),
+``clock_gate`` (sg13g2_slgcp_1, test enable from ``scan_en``), ``sync_2ff``
+and ``reset_sync``.
+
+Data flow
+---------
+
+Per channel, from the west pins:
+
+1. ``zs_unit`` registers the word and ``ch_valid``. The data register is
+   clock-gated by the channel enable, which is latched at each crossing
+   boundary together with the threshold. The compare and compaction collect
+   up to six survivors per crossing in arrival order. At the end of a
+   triggered crossing the unit hands the packet to the buffer in one cycle.
+   L1A capture and packet logic run on the free clock, so a disabled
+   channel still sends header-only packets.
+2. ``elastic_buffer`` applies the admission rule (header room, hit room
+   down to the reserves, truncation flag) and writes the header and the kept
+   hits into the staging FIFO in one cycle. The SRAM writer drains the FIFO
+   two halfwords per cycle when its pointer is even, else one with the bit
+   mask, so an event's last hit never waits for the next event. The reader
+   holds a read for one cycle when its word is the word that port A writes
+   in that cycle, because the macro has no conflict handling between its
+   ports. The wrapper's simulation model drives X on such a collision and
+   asserts on it.
+3. The SRAM's read data is captured right at the macro pins and crosses
+   the die to ``align_window`` in one cycle. A skid FIFO there returns
+   credits to the reader, so no ready signal crosses the die in one cycle.
+   The window takes up to two halfwords per cycle, judged from its count
+   before the packer's take.
+
+Shared units:
+
+4. ``packer`` (stage A) fills 4 slots in word 0 and 8 in words 1 and 2. Its
+   state is the current channel, kept one-hot, and the halfwords left of a
+   split packet. The walk over the channels is a parallel prefix: the eight
+   rotated packet lengths are summed in a three-level tree, all sums are
+   compared with the free slots at once, and a priority encoder finds the
+   first packet that doesn't fit. Head lengths and whole-in-window flags are
+   registered beside the packer with their next values precomputed, so the
+   loop only selects.
+5. ``xbar`` (stage B) muxes each slot from the 8 x ``WINDOW_DEPTH`` window
+   halfwords by the registered slot map. Entries taken in stage A are read
+   in stage B before any refill can overwrite them.
+6. ``frame_sched`` registers the crossbar output into the frame word. Stage
+   A computes word k two cycles before word k is on the pins, so the packer
+   takes its word index from the phase counter.
+
+Clocks and modes
+----------------
+
+============ ========= ========== ============================================
+Clock        func      shift      Source
+============ ========= ========== ============================================
+``clk``      8.316 ns  40 ns      chip PLL, three times the 40.08 MHz bunch
+                                  clock
+``ring_clk`` 100 ns    40 ns      slow-control master, asynchronous to ``clk``
+============ ========= ========== ============================================
+
+There is no bunch clock and no divided clock. A phase counter marks the
+three core cycles of a crossing. In ``func``, ``test_mode`` and
+``scan_en`` are 0. In ``shift`` both are 1 and both clocks come from the
+tester. The crossings between ``clk`` and ``ring_clk`` are the toggle
+synchronizers and held registers of ``ring_cdc``. They are bounded in the
+constraints with ``set_max_delay -ignore_clock_latency`` of one core period
+and ``set_false_path -hold``.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain, bypassed in test mode. The handshake
+registers in both domains are reset by either pin, through a synchronizer
+in each domain, which is why the minimum reset length is stated in ring
+clock cycles.
+
+Memories
+--------
+
+Each channel has one RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 by 219.77 um,
+every signal pin on the bottom edge in R0). The buffer holds 1,024
+halfwords as a circular buffer with 11-bit halfword pointers. At the slow
+corner the port B clock to ``B_DOUT`` is about 6.6 ns (6.9 ns with 5% OCV),
+which leaves about 0.8 ns of an 8.316 ns cycle, so the capture flop sits at
+the pin with no logic in between. The macro's inputs need about 1.0 ns of
+setup and up to 1.0 ns of hold at slow. Their drivers are registers in the
+corridor.
+
+The SRAM clock pins are taken from the tree about 0.7 ns ahead of the
+corridor registers at the slow corner. That early clock covers the input
+hold, which would otherwise need about 400 delay cells that the late kit
+update withdraws, and it adds the same 0.7 ns to the ``B_DOUT`` capture.
+The inputs keep about 4 ns of setup slack.
+
+Timing budgets
+--------------
+
+The usable time of one core stage at the slow corner is the period less
+uncertainty, clock-to-output, setup and 5% OCV:
+
+8.316 - 0.25 - 0.45 - 0.15 - 0.37 = about 7.1 ns, of which we leave
+0.25 ns for the late kit update (12% more Metal2 to Metal5 capacitance).
+
+============================== ==============================================
+Path                           Budget
+============================== ==============================================
+SRAM port B to capture flop    6.9 ns with OCV, plus the 0.7 ns early clock
+SRAM inputs                    register in the corridor, about 4 ns spare
+packer loop                    about 6.7 ns on registered, precomputed inputs
+read data transport            one cycle, up to 1.6 mm
+channel inputs                 3.7 ns outside, input register at the pin
+frame outputs                  3.3 ns outside, output register at the east
+                               edge
+fast commands and throttle     4.2 ns outside
+trigger primitives             five register stages, west pins to east pins
+ring ports                     45 ns of the 100 ns ring period
+``clk`` and ``ring_clk``       ``set_max_delay -ignore_clock_latency`` 8.316
+crossings                      ns, hold not checked
+============================== ==============================================
+
+Floorplan
+---------
+
+The core is the SRAM area plus the synthesized standard-cell area divided by
+0.46, in a 3:2 rectangle with the long side east-west. Starting utilization
+here is the standard-cell area, scan flops included, over the core less the
+SRAMs. The halos and gaps count as core, so the density in the rows is a few
+points higher.
+
+The SRAMs stand in two columns of two facing pairs. In each pair the upper
+macro is R0 and the lower is MX, so both face a shared east-west corridor of
+about 180 um that runs across both columns. The corridor holds the buffer
+controllers of its four macros beside their pins. The pinless backs of the
+two pairs meet across a 40 um gap. The north corridor serves channels 0 to
+3 and the south corridor channels 4 to 7. The SRAMs block Metal1 to Metal4,
+and the corridors run along the data flow, not across it.
+
+A west strip of about 240 um holds the input registers and the
+zero-suppression units, channel 0 at the north end. The east region, about
+520 um wide, holds the windows in channel rows, the packer in the middle
+and the crossbar in 16 bit slices, which drive the frame register at the
+east edge. The ring registers sit at the south end of the east region.
+
+============ ===== ===========================================================
+Edge         Pins  Signals
+============ ===== ===========================================================
+west         304   ``ch_data``, ``ch_valid``, ``ch_tp``, channel 0 at the
+                   north end
+east         130   ``frame_data`` in bit order, bit 0 at the north end,
+                   ``frame_sof``, ``frame_valid``
+north        12    ``fc_bcr``, ``fc_l1a``, ``sc_data``, ``throttle``
+south        26    clocks, resets, ring, ``scan_en``, ``test_mode``, scan
+                   ports
+============ ===== ===========================================================
+
+Signals use Metal1 to Metal5. TopMetal2 belongs to the chip.
+
+Power, clock and scan
+---------------------
+
+The grid is Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps, with a core ring on Metal5 and TopMetal1. The TopMetal1 straps are
+the block's supply pins, so the chip feeds them along their length. Metal5
+straps cross the SRAMs' Metal4 supply pins. The static drop limit is 2% of
+each rail (24 mV at the typical 1.2 V) at the workload's power of about 60
+to 75 mW, and most of the drop sits in the straps and via stacks, not in the
+Metal1 rails.
+
+The core clock tree is built from the south-centre ``clk`` pin. The kit's
+fanout limit of 8 binds the tree, so leaf clusters are at most 8. Clock
+gates sit per channel on the input data register and on the window, FIFO
+and ring-register load enables.
+
+There are 8 scan chains. Chains 0 to 6 hold the ``clk`` flops and chain 7
+the ``ring_clk`` flops, so no chain mixes clocks and no lockup latch is
+needed. SRAMs are not scanned. No chain ends on a synchronizer's first
+stage.
+
+Sizing
+------
+
+The plan's estimate is about 29,400 cells: 8,000 flops, mostly scan flops
+near 69 um2, 2,700 mux4 cells near 38 um2 in the crossbar and 18,700 other
+cells near 13 um2, or about 0.89 mm2. With 1.21 mm2 of SRAM the core is
+then about 3.14 mm2, or 2,170 by 1,450 um. ``WINDOW_DEPTH`` moves the
+window, crossbar and packer, and is set within 7 to 10 from the first
+synthesis to come nearest 29,000 cells. A packet must fit in one window, so
+the depth is at least 7.
