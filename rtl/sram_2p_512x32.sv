@@ -1,0 +1,57 @@
+// Two-port 512x32 SRAM, port A writes and port B reads
+module sram_2p_512x32 (
+  // write port
+  input  logic        write_clk,
+  input  logic        write_enable,
+  input  logic [8:0]  write_addr,
+  input  logic [31:0] write_data,
+  input  logic [1:0]  write_mask,
+
+  // read port
+  input  logic        read_clk,
+  input  logic        read_enable,
+  input  logic [8:0]  read_addr,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] unused_port_a_data;
+
+  // The halfword mask is fanned out to the bit mask pins by wiring only.
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (write_clk),
+    .A_MEN       (write_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (1'b0),
+    .A_ADDR      (write_addr),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (unused_port_a_data),
+    .A_BM        ({{16{write_mask[1]}}, {16{write_mask[0]}}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (read_clk),
+    .B_MEN       (read_enable),
+    .B_WEN       (1'b0),
+    .B_REN       (read_enable),
+    .B_ADDR      (read_addr),
+    .B_DIN       (32'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (read_data),
+    .B_BM        (32'd0),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (9'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+endmodule
