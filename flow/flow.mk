@@ -1,0 +1,41 @@
+# Flow targets, included by the top Makefile
+
+FLOW_CONFIG := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))config.mk)
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_ROOT)/build/flow/results/ihp-sg13g2/waterfall_tdm/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_ROOT)/build/flow/reports/ihp-sg13g2/waterfall_tdm/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_ROOT)/build/flow/logs/ihp-sg13g2/waterfall_tdm/$(FLOW_VARIANT)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT)
+FLOW_OPENROAD = openroad -no_init -threads 4 -exit
+
+# Database after global placement, for CI and the early sign-off run
+PLACED_ODB = build/flow/results/ihp-sg13g2/waterfall_tdm/$(FLOW_VARIANT)/3_3_place_gp.odb
+
+.PHONY: flow-synth flow-floorplan flow-place flow-ci check-floorplan flow-image
+
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan:
+	$(ORFS) floorplan
+
+flow-place:
+	$(ORFS) place
+	cd $(FLOW_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
+	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_place_report.log scripts/flow_place_report.tcl
+	cd $(FLOW_ROOT) && PLACED_DB=$(FLOW_RESULTS)/3_place.odb \
+	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_place_floorplan.log scripts/check_floorplan.tcl
+
+flow-ci:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	cd $(FLOW_ROOT) && scripts/flow_ci_check.sh $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_LOGS)
+
+check-floorplan: $(PLACED_ODB)
+	cd $(FLOW_ROOT) && PLACED_DB=$(PLACED_ODB) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# Placement picture for the run records
+flow-image:
+	cd $(FLOW_ROOT) && IMAGE_DB=$(FLOW_RESULTS)/3_place.odb IMAGE_SHAPES=$(FLOW_REPORTS)/3_place.shapes \
+	  $(FLOW_OPENROAD) scripts/flow_image.tcl
+	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/flow_image.py $(FLOW_REPORTS)/3_place.shapes $(FLOW_REPORTS)/3_place.png 1200 placement
