@@ -81,8 +81,9 @@ what covers it.
        busy channels held the stream to 15 to 18.
      - serious
      - The skid FIFO covers the round trip (6 words). The specification
-       states the remaining ceiling of 5.25 halfwords per crossing for one
-       channel at a window depth of 8.
+       states the remaining ceiling of one channel, 4.2 halfwords per
+       crossing at the chosen window depth of 7, which is above the 3.5 that
+       the trigger rule lets one channel bring in.
      - ``drain_halfwords_per_bx`` of ``test=workload`` and bench run
        ``test=ceiling``
    * - R8

@@ -178,9 +178,11 @@ The stream has 20 slots per crossing and the buffers feed it as fast as the
 packets arrive in the windows, so while packets are waiting, every slot is
 used. One channel alone cannot keep the stream full: its window takes at
 most two halfwords per cycle from its buffer, and the room for them is
-judged from the count before the packer's take. With ``WINDOW_DEPTH`` 8, a
-channel sending full packets of 7 halfwords gets one packet out every 4
-cycles, which is 5.25 halfwords per crossing (about 6 with a depth of 10).
+judged from the count before the packer's take. With the block's
+``WINDOW_DEPTH`` of 7, a channel sending full packets of 7 halfwords gets one
+packet out every 5 cycles, which is 4.2 halfwords per crossing. That is more
+than the 3.5 halfwords per crossing that the trigger rule lets one channel
+bring in, so one channel never limits the stream for long.
 
 Buffers, truncation and throttle
 --------------------------------

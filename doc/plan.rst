@@ -223,10 +223,34 @@ stage.
 Sizing
 ------
 
-The plan's estimate is about 29,400 cells: 8,000 flops, mostly scan flops
+The plan's estimate was about 29,400 cells: 8,000 flops, mostly scan flops
 near 69 um2, 2,700 mux4 cells near 38 um2 in the crossbar and 18,700 other
-cells near 13 um2, or about 0.89 mm2. With 1.21 mm2 of SRAM the core is
-then about 3.14 mm2, or 2,170 by 1,450 um. ``WINDOW_DEPTH`` moves the
-window, crossbar and packer, and is set within 7 to 10 from the first
-synthesis to come nearest 29,000 cells. A packet must fit in one window, so
-the depth is at least 7.
+cells near 13 um2, or about 0.89 mm2. ``WINDOW_DEPTH`` moves the window,
+crossbar and packer, and was to be set within 7 to 10 to come nearest
+29,000 cells. A packet must fit in one window, so the depth is at least 7.
+
+The first synthesis of the full RTL (the flow's Yosys and ABC area script,
+run ``window_depth`` in runs/) gave these logic cells, flops included and
+buffers and tie cells aside:
+
+============ =========== ===== ==================
+Depth        Logic cells Flops Area with SRAM um2
+============ =========== ===== ==================
+7            51,538      9,075 2,466,660
+8            54,040      9,211 2,512,489
+9            57,244      9,355 2,573,007
+10           58,852      9,483 2,605,247
+============ =========== ===== ==================
+
+No depth comes near 29,000. Depth 7 is the nearest, 78% over, and is the
+block's depth. The count is high for two reasons. The area script of ABC
+maps to small two- and three-input gates (about 9 um2 a cell on average
+against the 13 um2 assumed), so the same logic takes more cells than
+planned, while the standard-cell area (1.05 mm2 with scan flops at depth
+8) is only 18% above the plan's 0.89 mm2. The flops are 9,200, not 8,000,
+mainly the 16-halfword staging FIFO of each buffer and the 6-word skid FIFO
+of each window. No function was cut or padded to reach a size.
+
+Depth 7 keeps the stream at 20 halfwords per crossing. It lowers the
+ceiling of one channel alone from 5.25 to 4.2 halfwords per crossing, which
+is still above the 3.5 that the trigger rule lets one channel bring in.

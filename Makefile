@@ -1,0 +1,41 @@
+# waterfall-tdm: bench, flow and sign-off
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+CONFIG  := signoff/waterfall_tdm.toml
+BUILD   := build
+THREADS ?= 8
+
+.PHONY: all bench mutants coverage early ci clean window-depth-count
+
+all: ci
+
+# function checks on the RTL
+bench:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) -j $(THREADS) --only coverage --out $(BUILD)/signoff/coverage
+
+include flow/flow.mk
+
+# constraints and floorplan of the placed design
+early: $(PLACED_ODB)
+	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+
+ci: mutants flow-ci early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/*
+
+# logic cells at each window depth, from the flow's synthesis
+DEPTHS := 7 8 9 10
+window-depth-count:
+	for depth in $(DEPTHS); do \
+	  $(ORFS) FLOW_VARIANT=depth$$depth VERILOG_TOP_PARAMS="WINDOW_DEPTH $$depth" synth >/dev/null; \
+	  echo -n "WINDOW_DEPTH $$depth: "; \
+	  python3 scripts/synth_cells.py $(FLOW_ROOT)/build/flow/reports/ihp-sg13g2/waterfall_tdm/depth$$depth/synth_stat.txt; \
+	done
