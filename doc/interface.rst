@@ -170,9 +170,27 @@ per crossing. The packets of all channels follow each other in this stream:
    window, so nothing waits inside a packet.
 
 The latency from an event's crossing to its packets is not fixed. It
-depends on the backlog in the buffers. With empty buffers the first packet
-of an event leaves within 16 crossings of the end of its crossing. Every accepted packet leaves
-eventually, as long as the block stays locked.
+depends on the backlog in the buffers. Every accepted packet leaves
+eventually, as long as the block stays locked and no header has been lost.
+After a lost header the other channels' packets of the newest events can
+wait until the next event or core reset, because the packer waits for the
+missing packet in channel order. With empty buffers the block
+is deterministic. When every earlier packet has left and no other event is
+in flight, the header of channel 0's packet leaves a fixed number of cycles
+after the start of its crossing, which depends only on the length of that
+packet and on whether channel 0 has sent an even or odd number of halfwords
+since the core reset:
+
+================================ == == == == == == ==
+Packet length in halfwords        1  2  3  4  5  6  7
+================================ == == == == == == ==
+Cycles, even number sent before  13 13 14 14 15 15 16
+Cycles, odd number sent before   13 14 14 15 15 16 16
+================================ == == == == == == ==
+
+Channel 0's buffer holds halfwords in pairs, so after an odd number of
+halfwords a packet of even length spans one more pair and leaves one cycle
+later.
 
 The stream has 20 slots per crossing and the buffers feed it as fast as the
 packets arrive in the windows, so while packets are waiting, every slot is
