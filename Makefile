@@ -6,16 +6,16 @@ CONFIG  := signoff/waterfall_tdm.toml
 BUILD   := build
 THREADS ?= 8
 
-.PHONY: all bench mutants coverage early ci clean window-depth-count
+.PHONY: all bench mutants coverage early ci signoff clean window-depth-count
 
 all: ci
 
-# function checks on the RTL
+# function checks on the RTL: CI runs mutants and coverage with the bench
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants
 
 coverage:
 	signoff run $(CONFIG) -j $(THREADS) --only coverage --out $(BUILD)/signoff/coverage
@@ -27,6 +27,17 @@ early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 ci: mutants flow-ci early check-floorplan
+
+# Every check of the routed design, from a clean checkout through GDS, then the
+# project's own sign-off scripts, run from the root. All of them run before the
+# target fails.
+SIGNOFF_SCRIPTS :=
+
+signoff: flow-final
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do ./$$script || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

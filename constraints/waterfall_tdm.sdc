@@ -90,7 +90,19 @@ outputs_at $ring_clock $scan_delay [get_ports {scan_out[7]}]
 
 # Test controls, free in the flow so that scan paths and reset bypasses are repaired
 if {$sdc_mode eq "flow"} {
-  inputs_at $core_clock [expr {0.4 * $core_period}] [get_ports {scan_en test_mode}]
+  set test_controls [get_ports {scan_en test_mode}]
+  set test_delay [expr {0.4 * $core_period}]
+  # Sign-off holds the test controls by case analysis. In the flow each domain
+  # times them against its own clock, so both launches are given.
+  set_input_delay {*}$core_clock -max $test_delay $test_controls
+  set_input_delay {*}$core_clock -min 0.0 $test_controls
+  set_input_delay {*}$ring_clock -max $test_delay -add_delay $test_controls
+  set_input_delay {*}$ring_clock -min 0.0 -add_delay $test_controls
+  # The clk launch of a test control is not the one that ring_clk flops see, and it
+  # would otherwise meet them through the crossing bound short by the clock latency.
+  set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks ring_clk]
+  # Likewise the ring_clk launch is not what clk flops see.
+  set_false_path -from [get_clocks ring_clk] -through $test_controls -to [get_clocks clk]
 }
 
 # Resets

@@ -44,15 +44,15 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
 # The core holds the SRAMs plus the synthesized standard cells at 46%, as a 3:2
-# rectangle. Eight SRAMs of 685.49 x 219.77 um take 1,205,201 um2. The first
-# synthesis of the full RTL gives 1,048,108 um2 of standard cells once the flops
-# are scan flops and the ABC buffers are gone (8,397 tie cells included), and
-# 1,048,108 / 0.46 = 2,278,496 um2. The core is then 3,483,697 um2, or 2,285.9 x
-# 1,523.9 um. Width snaps to 4,763 sites of 0.48 um and height to 403 rows of
-# 3.78 um (2,286.24 x 1,523.34 um, 46.0%). The margin of 19.20 x 18.90 um holds
+# rectangle. Eight SRAMs of 685.49 x 219.77 um take 1,205,201 um2. Synthesis at
+# WINDOW_DEPTH 7 gives 1,016,460 um2 of standard cells once the flops are scan
+# flops and the ABC buffers are gone (8,269 tie cells included), and
+# 1,016,460 / 0.46 = 2,209,695 um2. The core is then 3,414,896 um2, or 2,263.3 x
+# 1,508.8 um. Width snaps to 4,715 sites of 0.48 um and height to 399 rows of
+# 3.78 um (2,263.20 x 1,508.22 um, 46.0%). The margin of 19.20 x 18.90 um holds
 # the core ring and keeps the rows on the Metal1 to Metal5 track grid.
-export DIE_AREA = 0 0 2324.64 1561.14
-export CORE_AREA = 19.20 18.90 2305.44 1542.24
+export DIE_AREA = 0 0 2301.60 1546.02
+export CORE_AREA = 19.20 18.90 2282.40 1527.12
 export MAKE_TRACKS = $(WATERFALL_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(WATERFALL_FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -64,7 +64,9 @@ export TAPCELL_TCL = $(WATERFALL_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(WATERFALL_FLOW_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The blockages over the SRAM columns leave about 1.77 mm2 of rows, which the
+# synthesized cells fill to 58% before repair.
+export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(WATERFALL_FLOW_DIR)/scan_stitch.tcl
@@ -73,9 +75,13 @@ export POST_RESIZE_TCL = $(WATERFALL_FLOW_DIR)/post_resize.tcl
 # buffers on the scan and reset fanouts, so repair aims at 40% of it.
 export SLEW_MARGIN = 60
 
-# Clock tree, prepared for the next stage
+# Clock tree
+# A buffer distance of 200 um gave 10 levels and 3.0 ns of insertion at slow
+# against 16 levels and 3.7 ns at 100 um, with the same skew.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(WATERFALL_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(WATERFALL_FLOW_DIR)/post_cts.tcl
+export WATERFALL_CTS_SETUP_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.05

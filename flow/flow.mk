@@ -12,7 +12,8 @@ FLOW_OPENROAD = openroad -no_init -threads 4 -exit
 # Database after global placement, for CI and the early sign-off run
 PLACED_ODB = build/flow/results/ihp-sg13g2/waterfall_tdm/$(FLOW_VARIANT)/3_3_place_gp.odb
 
-.PHONY: flow-synth flow-floorplan flow-place flow-ci check-floorplan flow-image
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-ci check-floorplan \
+  flow-image flow-clock-report flow-stage-report
 
 flow-synth:
 	$(ORFS) synth
@@ -26,6 +27,42 @@ flow-place:
 	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_place_report.log scripts/flow_place_report.tcl
 	cd $(FLOW_ROOT) && PLACED_DB=$(FLOW_RESULTS)/3_place.odb \
 	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_place_floorplan.log scripts/check_floorplan.tcl
+
+flow-cts:
+	$(ORFS) cts
+	$(MAKE) --no-print-directory flow-clock-report CLOCK_STAGE=4_cts
+	$(MAKE) --no-print-directory flow-stage-report STAGE=4_cts STAGE_PARASITICS=placement
+
+flow-grt:
+	$(ORFS) grt
+	$(MAKE) --no-print-directory flow-stage-report STAGE=5_1_grt STAGE_PARASITICS=global
+
+# Detailed routing and the final stage take 8 threads, the stages before them 4
+flow-route:
+	$(ORFS) grt
+	$(ORFS) NUM_CORES=8 route
+
+flow-final:
+	$(ORFS) grt
+	$(ORFS) NUM_CORES=8 finish
+	$(MAKE) --no-print-directory flow-clock-report CLOCK_STAGE=6_final CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory flow-stage-report STAGE=6_final STAGE_PARASITICS=$(FLOW_RESULTS)/6_final.spef
+
+# Insertion delay, port register skew and SRAM clock lead of a stage's database
+CLOCK_STAGE ?= 4_cts
+CLOCK_SPEF ?=
+flow-clock-report:
+	cd $(FLOW_ROOT) && CLOCK_DB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=constraints/waterfall_tdm.sdc \
+	  CLOCK_REPORT=$(FLOW_REPORTS)/$(CLOCK_STAGE)_clock.rpt CLOCK_SPEF=$(CLOCK_SPEF) \
+	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/$(CLOCK_STAGE)_clock.log scripts/flow_clock_report.tcl
+
+# Slow setup, fast hold and size of a stage's database with the tree's clocks
+STAGE ?= 4_cts
+STAGE_PARASITICS ?= placement
+flow-stage-report:
+	cd $(FLOW_ROOT) && STAGE_DB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_NAME=$(STAGE) STAGE_REPORTS=$(FLOW_REPORTS) \
+	  STAGE_PARASITICS=$(STAGE_PARASITICS) \
+	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/$(STAGE)_stage.log scripts/flow_stage_report.tcl
 
 flow-ci:
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb

@@ -65,7 +65,7 @@ proc source_inst {iterm} {
       }
     }
     set function [[$inst getMaster] getName]
-    if {[llength $inputs] == 1 && [string match *buf* $function]} {
+    if {[llength $inputs] == 1 && [regexp {buf|dlygate} $function]} {
       set iterm [lindex $inputs 0]
       continue
     }

@@ -1,5 +1,17 @@
 include = "signoff/waterfall_tdm.limits.toml"
 design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/waterfall_tdm/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/waterfall_tdm/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/waterfall_tdm/base/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the eight chains after global placement, so scan_out is rewired from the RTL's tie-off and scan_in gains its loads"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
