@@ -6,7 +6,7 @@ CONFIG  := signoff/waterfall_tdm.toml
 BUILD   := build
 THREADS ?= 8
 
-.PHONY: all bench mutants coverage early ci signoff clean window-depth-count
+.PHONY: all bench mutants coverage early ci ci-own-checks signoff clean window-depth-count
 
 all: ci
 
@@ -21,22 +21,26 @@ coverage:
 	signoff run $(CONFIG) -j $(THREADS) --only coverage --out $(BUILD)/signoff/coverage
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # constraints and floorplan of the placed design
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-ci: mutants flow-ci early check-floorplan
+ci: mutants flow-ci early check-floorplan ci-own-checks
+
+# own checks that need no routing, on the placed database
+ci-own-checks: $(PLACED_ODB)
+	$(MAKE) --no-print-directory x-check slew-guard
+	$(MAKE) --no-print-directory scan-check own-cases CHECK_DB=$(PLACED_ODB)
 
 # Every check of the routed design, from a clean checkout through GDS, then the
 # project's own sign-off scripts, run from the root. All of them run before the
 # target fails.
-SIGNOFF_SCRIPTS :=
-
 signoff: flow-final
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
-	for script in $(SIGNOFF_SCRIPTS); do ./$$script || status=1; done; \
+	$(MAKE) --no-print-directory -k own-checks own-cases || status=1; \
 	exit $$status
 
 clean:

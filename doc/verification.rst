@@ -1,0 +1,87 @@
+Verification of waterfall_tdm
+=============================
+
+The design is signed off with the machine's ``signoff`` command, configured
+in ``signoff/waterfall_tdm.toml`` on top of the locked limits. It runs the
+bench on the RTL and on the netlists, mutants and coverage, equivalence,
+crossings, timing in both modes at every corner, the layout checks, power,
+static drop, DRC and LVS. We write no copy or wrapper of those checks. This
+page covers the bench and the few checks of our own that ``signoff`` does
+not make.
+
+Bench
+-----
+
+The self-checking bench (``tb/``, top ``waterfall_tdm_tb``) was written from
+the interface specification. A reference model (``model/``) takes the pin
+stimulus and predicts the lock, every field of word 0 and the exact packet
+stream. The checker parses the data slots of each valid frame into packets
+and compares them halfword by halfword. Where the specification leaves a
+choice to the design (where truncation starts, which crossing first uses a
+new threshold), it accepts exactly the allowed range.
+
+============== ================================================================
+Run            What it drives and checks
+============== ================================================================
+workload       all channels with a backlog, trigger model obeying throttle and
+               the trigger rule; prints ``drain_halfwords_per_bx`` and
+               ``lost_hits``
+lock           L1As and words before lock are ignored, throttle high until
+               lock, the first valid frame
+bcr            bunch resets in each phase and at wrong counts, mismatch counter
+breach         back-to-back full events, truncation, header loss, short
+               packets of mixed length
+odd            odd-length packets with the reader caught up (SRAM collision
+               case), the isolated-event latency table
+enable         channels disabled and enabled again in mid-traffic
+ceiling        one busy channel's rate against 4.2 halfwords per crossing
+ring           every field written and read back, shift and update together
+resets_core    core reset alone, at the minimum length, swept over a transfer
+resets_ring    ring reset alone, likewise
+resets_both    both resets together, likewise, and in test mode
+boundary       threshold at exact charges, bunch counter wrap
+============== ================================================================
+
+The twelve runs take about 2.3 s in Verilator. CI runs them with the
+mutants and coverage of ``signoff``.
+
+Own checks
+----------
+
+Each check fails when it can't run (a missing tool, file or report line, or
+a time-out), and each was seen to fail on a bad input kept in
+``tests/cases`` (``make own-cases`` repeats that).
+
+===================== ============================================================
+Target                What it checks
+===================== ============================================================
+``scan-check``        traces the eight chains in a netlist written from the
+                      database (chains 0 to 6 on ``clk`` within one flop of each
+                      other, chain 7 on ``ring_clk``), then shifts a random
+                      pattern through every chain in Verilator with both clocks
+                      at 40 ns and checks each bit after exactly the chain length
+``x-check``           four-state run in Icarus on the RTL from an X start: after
+                      both resets, no X or Z on ``throttle``, ``frame_valid``,
+                      ``frame_sof``, ``ring_dout`` or ``frame_data``
+``x-check-netlist``   the same run on the netlist of the final database
+``layout-check``      no shape on TopMetal2, the TM2.bR spacing measured without
+                      shielding, then the floorplan check on the final database
+``check-floorplan``   starting utilization as the plan defines it, keep-outs,
+                      pin sides and order, macro orientation, pin layers, chains
+``slew-guard``        the constraints set no clock-path slew limit, which would
+                      need a slew measurement of our own
+===================== ============================================================
+
+CI runs ``x-check``, ``slew-guard``, ``check-floorplan``, ``scan-check`` and
+``own-cases`` on the globally placed database. ``make signoff`` runs all of
+them on the final database after the whole ``signoff`` run.
+
+The kit's DRC deck reports nothing for a plain TM2.bR fault (two 6 um lines
+4 um apart over 60 um), because its check is shielded, so ``layout-check``
+measures the rule itself. No check of our own repeats the routing layer
+limit, which ``signoff`` holds through the locked ``top_layer``.
+
+Not yet run: ``scan-check``, ``x-check-netlist`` and ``layout-check`` on a
+routed database and its GDS, which do not exist yet. The scan shift holds
+the clock-gate test enable at 1, so the gating itself is not exercised
+there, and the SRAM outputs are held at 0 in that run.
