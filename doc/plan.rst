@@ -171,6 +171,15 @@ here is the standard-cell area, scan flops included, over the core less the
 SRAMs. The halos and gaps count as core, so the density in the rows is a few
 points higher.
 
+At ``WINDOW_DEPTH`` 7 synthesis gives 1,016,460 um2 of standard cells once
+the flops are scan flops and the ABC buffers are gone (tie cells included).
+With 1,205,201 um2 of SRAM the core is 1,205,201 + 1,016,460 / 0.46 =
+3,414,896 um2. As a 3:2 rectangle snapped to 0.48 um sites and 3.78 um rows
+that is 2,263.20 by 1,508.22 um (46.0%), inside a die of 2,301.60 by
+1,546.02 um whose margin holds the core ring. The plan's estimate had been
+2,170 by 1,450 um. ``make check-floorplan`` measures the figure on each
+placed database.
+
 The SRAMs stand in two columns of two facing pairs. In each pair the upper
 macro is R0 and the lower is MX, so both face a shared east-west corridor of
 about 180 um that runs across both columns. The corridor holds the buffer
