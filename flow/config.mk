@@ -85,3 +85,8 @@ export PRE_CTS_TCL = $(WATERFALL_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(WATERFALL_FLOW_DIR)/post_cts.tcl
 export WATERFALL_CTS_SETUP_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+# Plain fill only: the kit's decap cells break M1.b once they are placed after
+# detailed routing.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
