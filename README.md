@@ -16,12 +16,12 @@ plan in `doc/design_review.rst`. Run records are in `runs/`.
 ## Targets and results
 
 The design is **not signed off**. The figures below come from commit
-ea0cdcd (bench, mutants, coverage and the CI checks) and 45a268c (placement at depth 8), with the run named in each row.
+3727cb4, with the run named in each row.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV and 0.25 ns uncertainty | 8.316 ns, slack >= 0 | placed, ideal clocks: +0.016 ns at depth 8, -0.080 ns at depth 7 (packer loop); not yet routed | `place_base_2`, depth-7 placement (flow run, not yet recorded) |
-| Hold at fast | slack >= 0 | not measured after the tree | |
+| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV and 0.25 ns uncertainty | 8.316 ns, slack >= 0 | placed with ideal clocks +0.112 ns; after the tree with placement parasitics about +0.3 ns; at global route -1.50 ns (not closed) | `place_base_3`, `cts_base_3` |
+| Hold at fast | slack >= 0 | -0.42 ns at global route of the tree database | `cts_base_3` |
 | Drain with backlog | 20 halfwords per crossing | 20.000 | bench `test=workload` |
 | Lost hits below watermark | 0 | 0 | bench `test=workload` |
 | Trigger-primitive latency | 5 core cycles, own crossing's frame | exact in every frame of every run | all bench runs |
@@ -47,9 +47,11 @@ Open:
   signoff`). The tree hooks exist and are being closed.
 - Setup at slow after the tree, and hold at fast. The packer loop is the
   worst path.
-- The project's own scripts for the scan shift through every chain, the
-  four-state simulation and the layout targets that `signoff` does not
-  measure.
+- The own checks of the final database and GDS (`make own-checks`), which
+  exist and pass on the placed and clock-tree databases
+  (`doc/verification.rst`).
+- About 1,600 delay cells from hold repair at the tree, and 8,800 buf_1 and
+  4,400 inv_1, all of which the late kit update withdraws.
 - The size is 78% above the planned 29,000 cells at every window depth.
 - The locked limits give `cells = 58000`, twice the specification's about
   29,000. It is listed in `signoff/pending` under a key of the project's own,
