@@ -32,14 +32,14 @@ flow SDC now gives each test control a launch from both clocks instead, and cuts
 the other clock's launch with a false path through the port, so every domain
 times them against its own clock.
 
-=======================  ==================  ===========================
-Figure                   As built            Test controls bounded
-=======================  ==================  ===========================
-Setup WNS at slow (ns)   -1.92               -0.81
-Worst endpoint           ``u_copy_gate`` SCE ``u_ring_cdc.counts[135]``
-Hold WNS at fast (ns)    0.04                0.04
-dlygate cells            1,180               1,180
-=======================  ==================  ===========================
+=======================  =====================  ===========================
+Figure                   As built               Test controls bounded
+=======================  =====================  ===========================
+Setup WNS at slow (ns)   -1.92                  -0.81
+Worst endpoint           ``u_copy_gate`` SCE    ``u_ring_cdc.counts[135]``
+Hold WNS at fast (ns)    0.04                   0.04
+dlygate cells            1,180                  1,180
+=======================  =====================  ===========================
 
 The counter path of ``cts_base_2`` showed up here already. The tree itself
 (buffer distance 100 um) had 16 levels and 3.7 ns of insertion at slow. A side

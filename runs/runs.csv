@@ -2,4 +2,12 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells,reco
 place_base_1,detailed placement,0.039,0.000,-0.266,0,,1127183,49.5,72883,place_base_1.rst
 place_base_2,detailed placement,0.016,0.000,-0.259,0,,1127517,49.5,72799,place_base_2.rst
 place_base_3,detailed placement,0.112,0.000,-0.269,0,,1097656,49.7,69903,place_base_3.rst
-cts_base_3,global route of the tree database (side session),-1.500,-18.600,-0.420,,,,,,cts_base_3.rst
+cts_base_1,clock tree,-1.920,,0.040,,,1256848,56.9,74506,cts_base_1.rst
+cts_base_2,clock tree,-1.450,-4.945,0.018,,,1255703,56.9,74663,cts_base_2.rst
+cts_base_3,global route (side session),-1.501,-18.634,-0.420,,,1264397,57.3,75056,cts_base_3.rst
+cts_base_4,clock tree,0.301,0.000,-0.030,,,1263187,57.2,75154,cts_base_4.rst
+cts_base_4,global route,-0.430,-0.890,,0,,1273455,57.7,75770,cts_base_4.rst
+route_base_1,final (flow extraction),-0.624,-1.701,-0.063,0,0,1273455,57.7,75770,route_base_1.rst
+eco_base_1,final after first ECO,-0.215,-0.215,-0.011,,0,1278657,57.9,76090,eco_base_1.rst
+eco_base_1,final after second ECO,0.044,0.000,0.064,,0,1278297,57.9,76071,eco_base_1.rst
+signoff_base_1,sign-off (max RC at slow),-0.358,-1.110,0.048,,0,1279587,57.9,76308,signoff_base_1.rst
