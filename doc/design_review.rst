@@ -124,3 +124,76 @@ what covers it.
        until the first accepted bunch reset has locked the block.
      - bench run ``test=lock``, with L1As sent between the load and the
        first bunch reset
+
+Clock structure
+---------------
+
+The clock distribution changed the plan after the first routed runs (a trunk
+of our own, taps per region, gate copies, the ring site), so it was read the
+same way before its first routed run, by a reader who had no part in it. The
+reader worked the cases on the tree-stage databases of runs ``cts_base_10``
+to ``cts_base_12`` with placement parasitics, and with Metal2 to Metal5
+capacitance raised by 12% where the kit update matters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A gate copy took the original gate's enable net, so one weak enable
+       cell drove gates far apart (an o21ai_1 drove three gates over
+       112 fF, 1.60 ns at slow). In ``cts_base_12`` 51 enable nets spanned
+       over 500 um, and with the kit update's capacitance setup went from
+       +0.315 to -0.126 ns on gate enables, a loss of 0.43 ns against the
+       0.25 ns kept for the update.
+     - serious
+     - Copies are made only across regions (see C2), which leaves few long
+       enable nets. The ones left are repaired with the ECO's setup margin
+       of 0.35 ns on sign-off's parasitics, and their loss under the
+       update is measured per path class. An enable of its own for each
+       copy is not built yet.
+     - open: the kit update's cost per path class on the next routed
+       database
+   * - C2
+     - Copies were made per tap, not per region: 122 of 175 stayed in
+       their gate's own region, four gates were left with no register,
+       and the ring's load gate split 167 to 14, with a trunk run and 19
+       pads for the 14.
+     - minor
+     - A gate's registers are grouped by region (west strip, each
+       corridor, east region, ring site). A gate moves to the region of
+       most of its registers when none lie in its own, and sits among the
+       registers that it keeps.
+     - ``cts_base_17`` (gate copies and moves in the tree-stage log)
+   * - C3
+     - The SRAM lead was set at slow only. At fast it was 0.28 to 0.33 ns
+       against the macro's fast hold of 0.34 to 0.40 ns, so hold repair
+       still put 75 to 95 delay cells on SRAM inputs, which the kit update
+       withdraws. The inputs keep 5.6 ns of setup at slow and the
+       ``B_DOUT`` capture 1.9 ns of hold at fast, so a larger lead is free.
+     - minor
+     - The lead is 1.0 ns at slow, about 0.45 ns at fast. The clock report
+       gives it per pin at both corners.
+     - ``cts_base_17`` clock report and the count of delay cells on SRAM
+       inputs
+   * - C4
+     - The stage report read the constraints before any parasitics, so
+       the port budgets' reference register was chosen on wire-free
+       timing. That moved every input hold by 0.081 ns and showed
+       -0.031 ns of hold at fast where repair had left +0.050 ns.
+     - minor
+     - The stage and clock reports read the constraints after the
+       parasitics, as the flow's own steps and sign-off do.
+     - ``cts_base_17`` stage report
+   * - C5
+     - The last padding round was never measured, so the tap means kept
+       up to 0.17 ns of spread, and skew was 0.306 ns against 0.30.
+     - minor
+     - Padding rounds repeat until the tap means lie within half a pad.
+       Taps whose own trees span over 0.25 ns are not narrowed yet.
+     - ``cts_base_17`` balance log and clock report

@@ -134,10 +134,10 @@ the pin with no logic in between. The macro's inputs need about 1.0 ns of
 setup and up to 1.0 ns of hold at slow. Their drivers are registers in the
 corridor.
 
-The SRAM clock pins are taken from the tree about 0.7 ns ahead of the
-corridor registers at the slow corner. That early clock covers the input
-hold, which would otherwise need about 400 delay cells that the late kit
-update withdraws, and it adds the same 0.7 ns to the ``B_DOUT`` capture.
+The SRAM clock pins are clocked 1.0 ns ahead of the corridor registers at
+the slow corner (see Power, clock and scan). That early clock covers the
+input hold, which would otherwise need about 400 delay cells that the late
+kit update withdraws, and it adds the same 1.0 ns to the ``B_DOUT`` capture.
 The inputs keep about 4 ns of setup slack.
 
 Timing budgets
@@ -152,7 +152,7 @@ uncertainty, clock-to-output, setup and 5% OCV:
 ============================== ==============================================
 Path                           Budget
 ============================== ==============================================
-SRAM port B to capture flop    6.9 ns with OCV, plus the 0.7 ns early clock
+SRAM port B to capture flop    6.9 ns with OCV, plus the 1.0 ns early clock
 SRAM inputs                    register in the corridor, about 4 ns spare
 packer loop                    about 6.7 ns on registered, precomputed inputs
 read data transport            one cycle, up to 1.6 mm
@@ -196,7 +196,8 @@ A west strip of about 240 um holds the input registers and the
 zero-suppression units, channel 0 at the north end. The east region, about
 520 um wide, holds the windows in channel rows, the packer in the middle
 and the crossbar in 16 bit slices, which drive the frame register at the
-east edge. The ring registers sit at the south end of the east region.
+east edge. The register ring sits at the south end of the east region
+(see Power, clock and scan).
 
 ============ ===== ===========================================================
 Edge         Pins  Signals
@@ -205,7 +206,7 @@ west         304   ``ch_data``, ``ch_valid``, ``ch_tp``, channel 0 at the
                    north end
 east         130   ``frame_data`` in bit order, bit 0 at the north end,
                    ``frame_sof``, ``frame_valid``
-north        12    ``fc_bcr``, ``fc_l1a``, ``sc_data``, ``throttle``
+north        11    ``fc_bcr``, ``fc_l1a``, ``sc_data``, ``throttle``
 south        26    clocks, resets, ring, ``scan_en``, ``test_mode``, scan
                    ports
 ============ ===== ===========================================================
@@ -235,16 +236,84 @@ each rail (24 mV at the typical 1.2 V) at the workload's power of about 60
 to 75 mW, and most of the drop sits in the straps and via stacks, not in the
 Metal1 rails.
 
-The core clock tree is built from the south-centre ``clk`` pin. The kit's
-fanout limit of 8 binds the tree, so leaf clusters are at most 8. Clock
-gates sit per channel on the input data register and on the window, FIFO
-and ring-register load enables. The registers behind the ring-side gates are
-spread over the whole die, and the tree builder leaves their leaf wires up to
-1.1 mm long, with 366 ps of clock-pin slew at typical against the 150 ps
-limit. Repeaters on every clock wire over 400 um cured the slew but skewed
-the ring-side branches by up to 0.77 ns, and the shift-mode hold repair that
-followed (about 700 buffers) left global routing congested beyond repair, so
-the slew is still open.
+Clock gates sit per channel on the input data register and on the window,
+FIFO and ring-register load enables, 248 in all.
+
+The core clock enters at the south-centre ``clk`` pin, and the SRAM columns
+take the middle 60% of the width. A tree builder's own branch points would
+land on the macros and be legalized away from them, and its taps would hang
+wherever the tree came out (the first routed runs read 1.95 ns of skew). The
+tree is therefore built in two parts. A trunk of our own
+(``flow/clock_trunk.tcl``) carries the clock to one pair of taps for each
+region where registers sit, and the tree builder then builds only below the
+taps (``clock_tree_synthesis -clk_nets`` with the tap nets, every gate output
+and ``ring_clk``).
+
+The trunk starts with a buf_8 at the pin. Runs of buf_8 repeaters, one every
+250 um or less, go west and east along the south band to two spines, one in
+the middle of the west strip and one in the middle of the east region. Each
+spine climbs the die and stops at the middle of each quarter of the core
+height and at the two corridors. A run from each corridor stop goes into the
+corridor to the middle of its column. The regions and their taps are:
+
+============================= ====== ==================================================
+Region                        Taps   Registers
+============================= ====== ==================================================
+west strip, four bands        8      input registers, zero suppression, west staging
+                                     FIFOs
+north corridor, two halves    4      buffer controllers of channels 0 to 3
+south corridor, two halves    4      buffer controllers of channels 4 to 7
+east region, four bands       8      windows, skid FIFOs, packer, crossbar, frame
+                                     register
+ring site, two halves         4      ``clk`` side of the register ring
+============================= ====== ==================================================
+
+Each region has one tap for its free registers and one for its clock gates, so
+the gated branches are balanced against the free ones at the tap. A register
+belongs to the nearest tap of its region, and none is reached across an SRAM
+column. A clock gate whose registers lie in more than one region (the west
+strip, each corridor, the east region, the ring site) gets a copy in each
+further region, placed among its registers there and taking the same enables,
+so that no gated leaf net crosses from one region to another (46 copies in
+run ``cts_base_17``).
+
+Every tap's tree comes out with its own insertion delay, which depends on the
+trunk length and on the tree below. After the tree, ``flow/clock_balance.tcl``
+measures the mean arrival of the registers below each tap at the slow corner
+with placement parasitics, and puts buf_2 pads in front of each earlier tap
+until it matches the latest. This takes three rounds, each followed by
+legalization: the first with an assumed pad delay of 0.09 ns, the second with
+the pad delay measured on the first, and the third for what legalization
+moved. The clock buffers and gates are then held in place, so that timing
+repair and legalization after the tree move only the logic.
+
+The SRAM clock pins run ahead of their corridor registers to cover the
+macro's input hold without delay cells on the inputs. The hold is about
+1.0 ns on ``A_DIN`` and 0.9 ns on the addresses at slow, and 0.34 to 0.40 ns
+at fast. A lead of 0.7 ns at slow came to only 0.23 to 0.33 ns at fast and
+left 75 to 95 delay cells on the SRAM inputs, so the lead is 1.0 ns at slow,
+about 0.45 ns at fast. The inputs keep 5.6 ns of setup at slow, and the early
+clock adds to the ``B_DOUT`` capture, which has 0.8 ns to spare without it.
+Each macro has a buf_8 of its own at its clock pins, fed from the trunk stop
+of the corridor that its pins face, and padded after the taps are balanced so
+that it arrives 1.0 ns before the mean of the registers that drive and
+capture it.
+
+The register ring (``ring_regs`` and ``ring_cdc``, about 1,740 cells and
+90,000 um2) is kept at its site at the south end of the east region, beside
+the ring pins. Its registers talk to the rest of the die only through slow or
+static nets, so the placer would otherwise spread them after their loads, and
+the seven ring-side gated clocks would then span the whole die (their leaf
+nets reached 1.1 mm, with 2.1 ns of slew). ``flow/ring_site.tcl`` takes the
+first global placement, orders the ring's cells by clock gate and by their
+place there, packs them into the site column by column at up to 55%, and
+places the rest of the design again with the ring held fixed. Each gate's
+registers then form a block of about 150 um, and the ``ring_clk`` tree is a
+few hundred micrometres across. A fence in the global placer was tried first,
+but the placer counted the SRAMs into the fence's fixed area and diverged. The
+band below the east SRAM column was tried as the site too, but every net
+between the ring and the rest of the die left the band at its east end, since
+the macro above blocks Metal2 to Metal4, and global routing overflowed there.
 
 There are 8 scan chains. Chains 0 to 6 hold the ``clk`` flops and chain 7
 the ``ring_clk`` flops, so no chain mixes clocks and no lockup latch is

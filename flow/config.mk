@@ -70,7 +70,7 @@ export PDN_TCL = $(WATERFALL_FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(WATERFALL_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(WATERFALL_FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(WATERFALL_FLOW_DIR)/post_resize.tcl
 # Liberty allows 2.5 ns of slew, which lets repair build slow trees of small
 # buffers on the scan and reset fanouts, so repair aims at 40% of it.

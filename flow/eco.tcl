@@ -18,6 +18,12 @@ set ::env(MAX_ROUTING_LAYER) Metal5
 source flow/fastroute.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# The antenna diodes of the routed base push some nets over Liberty's fanout of
+# 8, and repair_design splits them with its smallest buffer. One such buf_1
+# drove 600 um of routed wire, 339.5 fF against its 300 fF, since the split
+# net is judged on its global route. The ECO therefore starts at drive 2.
+set_dont_use sg13g2_buf_1
+
 set block [ord::get_db_block]
 
 # Net signatures, to find the nets that the repair touches

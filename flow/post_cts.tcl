@@ -1,6 +1,6 @@
-# SRAM clocks, then timing repair against port budgets that follow the built tree
+# Clock padding, then timing repair against port budgets that follow the built tree
 
-source [file join $::env(WATERFALL_FLOW_DIR) sram_clock.tcl]
+source [file join $::env(WATERFALL_FLOW_DIR) clock_balance.tcl]
 
 # The SDC's at_mean_arrival names a reference register only once the tree
 # exists, so we read the constraints again before repair.

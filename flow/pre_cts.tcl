@@ -1,9 +1,8 @@
-# SRAM clock pins off the tree
+# SRAM clock pins off clk, then our own trunk, and the tree builder below its taps
 
 # The SRAMs are clocked about 0.7 ns ahead of their corridor registers to cover
-# the macro's input hold. We take their clock pins off clk here, so that the tree
-# builder does not balance them with the flops, and post_cts.tcl hangs them on
-# an earlier point of the finished register tree.
+# the macro's input hold, so they must not be balanced with the flops. Their clock
+# pins come off clk here and go onto buffers of their own in clock_trunk.tcl.
 source [file join $::env(WATERFALL_FLOW_DIR) scan_trace.tcl]
 
 set block [ord::get_db_block]
@@ -27,3 +26,21 @@ if {$detached != 16} {
   utl::error FLW 503 "detached $detached SRAM clock pins, expected 16"
 }
 utl::info FLW 504 "detached $detached SRAM clock pins from clk for the tree"
+
+source [file join $::env(WATERFALL_FLOW_DIR) clock_trunk.tcl]
+
+# Tree builder arguments
+# With -clk_nets the builder leaves the trunk alone, and builds a tree below a
+# clock gate only where the gate's output is listed, so every gate is. The stock
+# arguments are repeated, since CTS_ARGS replaces them.
+set tree_nets $::clock_tap_nets
+lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -clk_nets [join $tree_nets " "]]
+utl::info FLW 505 "tree builder below [llength $tree_nets] nets"

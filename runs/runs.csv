@@ -1,18 +1,31 @@
-run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells,record
-place_base_1,detailed placement,0.039,0.000,-0.266,0,,1127183,49.5,72883,place_base_1.rst
-place_base_2,detailed placement,0.016,0.000,-0.259,0,,1127517,49.5,72799,place_base_2.rst
-place_base_3,detailed placement,0.112,0.000,-0.269,0,,1097656,49.7,69903,place_base_3.rst
-cts_base_1,clock tree,-1.920,,0.040,,,1256848,56.9,74506,cts_base_1.rst
-cts_base_2,clock tree,-1.450,-4.945,0.018,,,1255703,56.9,74663,cts_base_2.rst
-cts_base_3,global route (side session),-1.501,-18.634,-0.420,,,1264397,57.3,75056,cts_base_3.rst
-cts_base_4,clock tree,0.301,0.000,-0.030,,,1263187,57.2,75154,cts_base_4.rst
-cts_base_4,global route,-0.430,-0.890,,0,,1273455,57.7,75770,cts_base_4.rst
-route_base_1,final (flow extraction),-0.624,-1.701,-0.063,0,0,1273455,57.7,75770,route_base_1.rst
-eco_base_1,final after first ECO,-0.215,-0.215,-0.011,,0,1278657,57.9,76090,eco_base_1.rst
-eco_base_1,final after second ECO,0.044,0.000,0.064,,0,1278297,57.9,76071,eco_base_1.rst
-signoff_base_1,sign-off (max RC at slow),-0.358,-1.110,0.048,,0,1279587,57.9,76308,signoff_base_1.rst
-eco_base_2,sign-off timing after ECO on sign-off parasitics,-0.069,-0.232,0.063,,,,,,eco_base_2.rst
-cts_base_5,global route (stopped),0.047,0.000,-0.369,GRT-0232,,,,77007,cts_base_5.rst
-route_base_2,final (flow extraction),-1.934,-63.712,-0.709,0,2,1307584,59.2,77937,route_base_2.rst
-eco_base_3,final after ECO (flow extraction),-2.674,-27.271,-0.088,,0,,,,eco_base_3.rst
-signoff_base_2,sign-off (max RC at slow),-3.279,-40.210,-0.015,,0,1321821,59.8,79030,signoff_base_2.rst
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells,delay_cells,buf_1,inv_1,record
+place_base_1,detailed placement,0.039,0.000,-0.266,0,,1127183,49.5,72883,,,,place_base_1.rst
+place_base_2,detailed placement,0.016,0.000,-0.259,0,,1127517,49.5,72799,,,,place_base_2.rst
+place_base_3,detailed placement,0.112,0.000,-0.269,0,,1097656,49.7,69903,,,,place_base_3.rst
+cts_base_1,clock tree,-1.920,,0.040,,,1256848,56.9,74506,,,,cts_base_1.rst
+cts_base_2,clock tree,-1.450,-4.945,0.018,,,1255703,56.9,74663,,,,cts_base_2.rst
+cts_base_3,global route (side session),-1.501,-18.634,-0.420,,,1264397,57.3,75056,,,,cts_base_3.rst
+cts_base_4,clock tree,0.301,0.000,-0.030,,,1263187,57.2,75154,,,,cts_base_4.rst
+cts_base_4,global route,-0.430,-0.890,,0,,1273455,57.7,75770,,,,cts_base_4.rst
+route_base_1,final (flow extraction),-0.624,-1.701,-0.063,0,0,1273455,57.7,75770,,,,route_base_1.rst
+eco_base_1,final after first ECO,-0.215,-0.215,-0.011,,0,1278657,57.9,76090,,,,eco_base_1.rst
+eco_base_1,final after second ECO,0.044,0.000,0.064,,0,1278297,57.9,76071,,,,eco_base_1.rst
+signoff_base_1,sign-off (max RC at slow),-0.358,-1.110,0.048,,0,1279587,57.9,76308,,,,signoff_base_1.rst
+eco_base_2,sign-off timing after ECO on sign-off parasitics,-0.069,-0.232,0.063,,,,,,,,,eco_base_2.rst
+cts_base_5,global route (stopped),0.047,0.000,-0.369,GRT-0232,,,,77007,,,,cts_base_5.rst
+route_base_2,final (flow extraction),-1.934,-63.712,-0.709,0,2,1307584,59.2,77937,3913,8590,4411,route_base_2.rst
+eco_base_3,final after ECO (flow extraction),-2.674,-27.271,-0.088,,0,,,,4615,8598,4398,eco_base_3.rst
+signoff_base_2,sign-off (max RC at slow),-3.279,-40.210,-0.015,,0,1321821,59.8,79030,4615,8598,4398,signoff_base_2.rst
+cts_base_6,clock tree (own trunk),0.29,,-0.34,,,,,,513,,,cts_base_6.rst
+cts_base_7,clock tree (own trunk),0.17,,-0.11,,,,,,500,,,cts_base_6.rst
+cts_base_8,clock tree (own trunk),0.281,0.000,0.050,,,1228258,55.6,74294,612,8670,4419,cts_base_8.rst
+cts_base_9,clock tree (own trunk),0.312,0.000,0.006,,,1242675,56.3,74546,380,8652,4570,cts_base_8.rst
+cts_base_10,clock tree (own trunk),0.303,0.000,0.044,,,1243481,56.3,74617,400,8652,4570,cts_base_8.rst
+cts_base_11,clock tree (own trunk),0.315,0.000,-0.031,,,1244760,56.4,74680,421,8650,4570,cts_base_8.rst
+cts_base_12,clock tree (own trunk),0.315,0.000,0.044,,,1244072,56.3,74629,387,8652,4570,cts_base_8.rst
+grt_trial_9,global route of cts_base_9 (stopped),,,,995 after 3 iterations,,,,,,,,cts_base_8.rst
+cts_base_13,clock tree (own trunk),-0.152,-0.306,0.015,,,1243775,56.3,74564,363,8608,4566,cts_base_8.rst
+cts_base_14,clock tree (own trunk),-0.117,-0.167,0.050,,,1247373,56.5,74732,505,8630,4565,cts_base_8.rst
+cts_base_15,clock tree (own trunk),-0.220,-0.506,0.014,,,1244589,56.4,74604,363,8636,4565,cts_base_8.rst
+cts_base_16,clock tree (own trunk),-0.220,-0.506,0.015,,,1244301,56.3,74597,362,8636,4565,cts_base_8.rst
+cts_base_17,clock tree (own trunk),-0.353,-6.417,0.050,,,1227837,55.6,74071,291,8669,4426,cts_base_8.rst

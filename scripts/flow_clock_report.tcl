@@ -10,15 +10,15 @@ read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
 read_db $::env(CLOCK_DB)
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } else {
   estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 source flow/scan_trace.tcl
 
@@ -203,4 +203,95 @@ foreach item [lsort -index 0 $srams] {
     say $line
   }
 }
+
+# Clock network: slew at every pin and the reach of every net, from the clock ports
+# down through buffers and gates to the registers and macros
+set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]]
+set clock_nets {}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  lappend clock_nets $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master findMTerm Q] ne "NULL"} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set worst_slew 0.0
+set worst_slew_pin ""
+set worst_fanout 0
+set worst_fanout_net ""
+set worst_register_slew 0.0
+set worst_register_pin ""
+set leaves {}
+foreach net $clock_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getBBox]
+    }
+  }
+  if {$driver eq ""} {
+    set driver [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  }
+  set reach 0.0
+  set registers 0
+  set fanout [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  if {$fanout > $worst_fanout} {
+    set worst_fanout $fanout
+    set worst_fanout_net [$net getName]
+  }
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin "[sta_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      say "CLOCK FAIL: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    set slew [expr {[get_property $pin slew_max] * 1e3}]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin [get_full_name $pin]
+    }
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master findMTerm Q] ne "NULL" || [$master isBlock]} {
+      incr registers
+      if {$slew > $worst_register_slew} {
+        set worst_register_slew $slew
+        set worst_register_pin [get_full_name $pin]
+      }
+    }
+    set box [$iterm getBBox]
+    set distance [expr {(abs([$box xCenter] - [$driver xCenter]) + abs([$box yCenter] - [$driver yCenter])) / double($dbu)}]
+    set reach [expr {max($reach, $distance)}]
+  }
+  if {$registers} {
+    lappend leaves [list [$net getName] $reach $registers]
+  }
+}
+set leaves [lsort -real -decreasing -index 1 $leaves]
+set long 0
+foreach leaf $leaves {
+  if {[lindex $leaf 1] > 300.0} {
+    incr long
+  }
+}
+foreach leaf [lrange $leaves 0 9] {
+  if {[lindex $leaf 1] > 300.0} {
+    puts [format "CLOCK long leaf %s reaches %.0f um to %d registers" {*}$leaf]
+  }
+}
+say [format "CLOCK network %d nets, worst slew %.1f ps at %s (slowest loaded corner)" \
+  [llength $clock_nets] $worst_slew $worst_slew_pin]
+say [format "CLOCK register clock pins worst slew %.1f ps at %s (slowest loaded corner)" \
+  $worst_register_slew $worst_register_pin]
+say [format "CLOCK network largest fanout %d on %s" $worst_fanout $worst_fanout_net]
+say [format "CLOCK leaf nets %d, %d reach over 300 um, longest %.0f um on %s (%d registers)" \
+  [llength $leaves] $long [lindex $leaves 0 1] [lindex $leaves 0 0] [lindex $leaves 0 2]]
 close $out

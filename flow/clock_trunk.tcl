@@ -1,0 +1,349 @@
+# Core clock trunk: from the clk pin to one pair of taps for each register region
+
+# The SRAM columns take the middle of the die, so the tree builder's own branch
+# points would land on them. We lay the trunk by hand along the south band, up the
+# west strip and the east region, and into the two corridors, with a repeater
+# every 250 um. Each region gets one tap for its free registers and one for its
+# clock gates, and the tree builder then builds only below the taps. Every SRAM
+# gets a buffer of its own at its clock pins, fed from its corridor's trunk node.
+# clock_balance.tcl pads the taps and the SRAM buffers after the tree is built.
+source [file join $::env(WATERFALL_FLOW_DIR) scan_trace.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set sram_master [[ord::get_db] findMaster sg13g2_buf_8]
+set ::clock_trunk_buffers {}
+
+proc micron {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Snap a point to a site of the row below it
+proc site_location {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  set core_x0 [expr {[$core xMin] / double($dbu)}]
+  set core_y0 [expr {[$core yMin] / double($dbu)}]
+  set x [expr {$core_x0 + round(($x - $core_x0) / 0.48) * 0.48}]
+  set y [expr {$core_y0 + floor(($y - $core_y0) / 3.78) * 3.78}]
+  list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+
+proc clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation {*}[site_location $x $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block "${name}_clk"]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  lappend ::clock_trunk_buffers $inst
+  return $output
+}
+
+# Repeaters from a net at one point to a buffer at another, east-west first
+proc trunk_run {name net from to} {
+  set spacing 250.0
+  set repeater_master [[ord::get_db] findMaster sg13g2_buf_8]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $spacing)))}]
+  set step [expr {$length / $count}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set travelled [expr {$index * $step}]
+    set run_x [expr {abs($x1 - $x0)}]
+    if {$travelled <= $run_x} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $travelled}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($travelled - $run_x)}]
+    }
+    set net [clock_buffer "${name}_$index" $repeater_master $x $y $net]
+  }
+  return $net
+}
+
+# Floorplan from the SRAMs
+set srams {}
+set sram_x0 1e9
+set sram_x1 -1e9
+set columns [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend srams $inst
+  set box [$inst getBBox]
+  set sram_x0 [expr {min($sram_x0, [micron [$box xMin]])}]
+  set sram_x1 [expr {max($sram_x1, [micron [$box xMax]])}]
+  dict lappend columns [micron [$box xMin]] [list [micron [$box yMin]] [micron [$box yMax]] [micron [$box xMax]]]
+}
+if {[llength $srams] != 8 || [dict size $columns] != 2} {
+  utl::error FLW 520 "expected eight SRAMs in two columns"
+}
+set west_x [expr {($core_x0 + $sram_x0 - 15.0) / 2.0}]
+set east_x [expr {($sram_x1 + 15.0 + $core_x1) / 2.0}]
+
+# Corridors: gaps over 100 um between the macros of a column
+set corridors {}
+set column_spans {}
+dict for {x0 stack} $columns {
+  set stack [lsort -real -index 0 $stack]
+  lappend column_spans [list $x0 [lindex $stack 0 2]]
+  if {[llength $corridors]} continue
+  for {set index 1} {$index < [llength $stack]} {incr index} {
+    set below [lindex $stack [expr {$index - 1}] 1]
+    set above [lindex $stack $index 0]
+    if {$above - $below > 100.0} {
+      lappend corridors [list $below $above]
+    }
+  }
+}
+set column_spans [lsort -real -index 0 $column_spans]
+if {[llength $corridors] != 2} {
+  utl::error FLW 521 "expected two corridors, found [llength $corridors]"
+}
+
+# Tap points
+# The west strip and the east region are cut into four bands of the core height,
+# and each corridor into its west and east column.
+set taps [dict create]
+set band [expr {($core_y1 - $core_y0) / 4.0}]
+for {set index 0} {$index < 4} {incr index} {
+  set y [expr {$core_y0 + ($index + 0.5) * $band}]
+  dict set taps west_$index [list $west_x $y west]
+  dict set taps east_$index [list $east_x $y east]
+}
+foreach corridor $corridors name {south north} {
+  set y [expr {([lindex $corridor 0] + [lindex $corridor 1]) / 2.0}]
+  foreach span $column_spans side {west east} {
+    set x [expr {([lindex $span 0] + [lindex $span 1]) / 2.0}]
+    dict set taps ${name}_$side [list $x $y corridor]
+  }
+}
+# Two taps for the ring site, at the quarter points of its registers
+set ring_x0 1e9
+set ring_x1 -1e9
+set ring_y 0.0
+set ring_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_ring_(cdc|regs)\.} [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set ring_x0 [expr {min($ring_x0, $x / double($dbu))}]
+  set ring_x1 [expr {max($ring_x1, $x / double($dbu))}]
+  set ring_y [expr {$ring_y + $y / double($dbu)}]
+  incr ring_count
+}
+set ring_y [expr {$ring_y / $ring_count}]
+dict set taps ring_west [list [expr {0.75 * $ring_x0 + 0.25 * $ring_x1}] $ring_y ring]
+dict set taps ring_east [list [expr {0.25 * $ring_x0 + 0.75 * $ring_x1}] $ring_y ring]
+
+# Nearest tap of a cell's zone, so that no tap reaches across an SRAM column.
+# Ring cells go to the ring taps.
+proc nearest_tap {taps inst sram_x0 sram_x1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  if {[regexp {^u_ring_(cdc|regs)\.} [$inst getName]]} {
+    set zone ring
+  } elseif {$x < $sram_x0 - 15.0} {
+    set zone west
+  } elseif {$x > $sram_x1 + 15.0} {
+    set zone east
+  } else {
+    set zone corridor
+  }
+  set best ""
+  set best_distance 1e9
+  dict for {tap point} $taps {
+    lassign $point tap_x tap_y tap_zone
+    if {$tap_zone ne $zone} continue
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A gate for each region
+# A clock gate whose registers lie in more than one region (the west strip,
+# each corridor, the east region, the ring site) gets a copy in each further
+# region, placed among its registers there and taking the same enables, so that
+# no gated leaf net crosses from one region to another. A gate moves to the
+# region that holds most of its registers when none lie in its own, and among
+# the registers that it keeps.
+proc tap_region {taps tap} {
+  set zone [lindex [dict get $taps $tap] 2]
+  if {$zone eq "corridor"} {
+    return [lindex [split $tap _] 0]
+  }
+  return $zone
+}
+set clock_net [[$block findBTerm clk] getNet]
+set copies 0
+set moves 0
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match *lgcp* [[$gate getMaster] getName]]} continue
+  set home [tap_region $taps [nearest_tap $taps $gate $sram_x0 $sram_x1]]
+  set groups [dict create]
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    dict lappend groups [tap_region $taps [nearest_tap $taps [$load getInst] $sram_x0 $sram_x1]] $load
+  }
+  if {![dict size $groups]} continue
+  if {![dict exists $groups $home]} {
+    set home [lindex [lsort -integer -decreasing -index 1 [lmap {region loads} $groups {list $region [llength $loads]}]] 0 0]
+    incr moves
+  }
+  dict for {region loads} $groups {
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x / double($dbu) / [llength $loads]}]
+      set y [expr {$y + $load_y / double($dbu) / [llength $loads]}]
+    }
+    if {$region eq $home} {
+      $gate setLocation {*}[site_location $x $y]
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$region"]
+    foreach pin {GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm CLK] connect $clock_net
+    set gated [odb::dbNet_create $block "[$gate getName]_${region}_clk"]
+    [$copy findITerm GCLK] connect $gated
+    foreach load $loads {
+      $load disconnect
+      $load connect $gated
+    }
+    $copy setLocation {*}[site_location $x $y]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+utl::info FLW 528 "$copies clock gate copies for registers in other regions, $moves gates moved to the region of their registers"
+
+# Sinks of clk by tap
+set sinks [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    utl::error FLW 523 "[$inst getName] is still on clk"
+  }
+  if {[string match *lgcp* [$master getName]]} {
+    set kind gates
+  } elseif {[$master findMTerm Q] ne "NULL"} {
+    set kind registers
+  } else {
+    utl::error FLW 524 "[$inst getName] ([$master getName]) on clk is neither a register nor a clock gate"
+  }
+  dict lappend sinks "[nearest_tap $taps $inst $sram_x0 $sram_x1] $kind" $iterm
+}
+
+# Trunk
+# The root sits at the clk pin. Runs go west and east along the south band to the
+# spines, and the spines climb the west strip and the east region, stopping at
+# each band and corridor. A stop feeds its taps and, at a corridor, the run into
+# that corridor's column.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [micron [$pin_box xMin]]
+set south_y [expr {$core_y0 + 20.0}]
+set root_net [clock_buffer clock_root $repeater_master $pin_x $south_y $clock_net]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_root"} {
+    $iterm disconnect
+  }
+}
+
+set feeds [dict create]
+foreach side {west east} spine_x [list $west_x $east_x] {
+  set net [trunk_run clock_${side}_south $root_net [list $pin_x $south_y] [list $spine_x $south_y]]
+  set stops {}
+  dict for {tap point} $taps {
+    lassign $point x y zone
+    if {$zone eq $side} {
+      lappend stops [list $y $tap]
+    } elseif {$zone eq "corridor" && [string match *_$side $tap]} {
+      lappend stops [list $y $tap]
+    }
+  }
+  set y $south_y
+  foreach stop [lsort -real -index 0 $stops] {
+    lassign $stop stop_y tap
+    set net [trunk_run clock_${side}_$tap $net [list $spine_x $y] [list $spine_x $stop_y]]
+    set y $stop_y
+    lassign [dict get $taps $tap] tap_x tap_y
+    if {[lindex [dict get $taps $tap] 2] eq "corridor"} {
+      dict set feeds $tap [trunk_run clock_${tap}_run $net [list $spine_x $stop_y] [list $tap_x $tap_y]]
+    } else {
+      dict set feeds $tap $net
+    }
+  }
+}
+foreach tap {ring_west ring_east} {
+  lassign [dict get $taps $tap] x y
+  dict set feeds $tap [trunk_run clock_$tap $root_net [list $pin_x $south_y] [list $x $y]]
+}
+
+# Taps
+# A tap buffer drives only the sinks of its kind. Its input is the trunk net for now;
+# clock_balance.tcl puts padding buffers in front of it after the tree is built.
+set ::clock_tap_nets {}
+dict for {key iterms} $sinks {
+  lassign $key tap kind
+  lassign [dict get $taps $tap] x y
+  set tap_net [clock_buffer clock_tap_${tap}_$kind $tap_master $x $y [dict get $feeds $tap]]
+  foreach iterm $iterms {
+    $iterm connect $tap_net
+  }
+  lappend ::clock_tap_nets [$tap_net getName]
+  utl::info FLW 525 [format "tap %s %s: %d sinks at %.0f %.0f" $tap $kind [llength $iterms] $x $y]
+}
+
+# SRAM clock buffers
+# Each macro's buffer sits at its clock pins and is fed from the trunk node of
+# the corridor that its pins face.
+foreach sram $srams {
+  set x 0.0
+  set y 0.0
+  foreach pin {A_CLK B_CLK} {
+    set box [[$sram findITerm $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 4.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 4.0 / $dbu}]
+  }
+  set best ""
+  set best_distance 1e9
+  dict for {tap point} $taps {
+    lassign $point tap_x tap_y zone
+    if {$zone ne "corridor"} continue
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  regexp {g_channel\\?\[(\d+)\\?\]} [$sram getName] -> channel
+  set sram_net [clock_buffer clock_sram_$channel $sram_master $x $y [dict get $feeds $best]]
+  foreach pin {A_CLK B_CLK} {
+    [$sram findITerm $pin] connect $sram_net
+  }
+  utl::info FLW 526 "channel $channel SRAM clocked from the $best corridor node"
+}
+
+utl::info FLW 527 "[llength $::clock_trunk_buffers] trunk, tap and SRAM buffers, [llength $::clock_tap_nets] tap nets"

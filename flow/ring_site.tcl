@@ -1,0 +1,155 @@
+# Register ring at its site: the south end of the east region, beside the ring pins
+
+# The ring modules talk to the rest of the die only through slow or static nets,
+# yet the placer spreads them after their loads, and their gated clocks then span
+# the die. We take the first global placement, order the ring's cells by clock
+# gate and by their place there, pack them into the site column by column, and
+# place the rest of the design again with the ring held fixed.
+# OpenROAD's placer has fences, but on this floorplan it counted the SRAMs into
+# the fence's fixed area and diverged.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set site_width 0.48
+set row_height 3.78
+set halo 15.0
+
+# Ring cells
+set cells {}
+set total_width 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_ring_(cdc|regs)\.} [$inst getName]]} continue
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  lappend cells [list $inst 0 0 $width]
+  set total_width [expr {$total_width + $width}]
+}
+
+# Rows of the site
+# Rows of the east region from the south, until the site holds the ring at
+# 50%, which leaves room for the column packing below at up to 55%. The band
+# below the east SRAM column was tried first, but every net between the ring
+# and the rest of the die then left it at its east end, since the macro above
+# blocks Metal2 to Metal4, and global routing overflowed there.
+set fill 0.55
+set column_x1 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_x1 [expr {max($column_x1, [[$inst getBBox] xMax] / double($dbu))}]
+  }
+}
+set east_x0 [expr {$column_x1 + $halo}]
+set rows {}
+set capacity 0.0
+for {set y $core_y0} {$capacity < $total_width / ($fill - 0.05)} {set y [expr {$y + $row_height}]} {
+  lappend rows [list $y $east_x0 $core_x1]
+  set capacity [expr {$capacity + $core_x1 - $east_x0}]
+}
+set site_y1 [expr {$y}]
+
+# Order along the site
+# Each clock gate's registers are kept together, so that the tree below the gate
+# stays local. Groups follow each other in the order of their mean x in the first
+# placement, and a group's registers keep their own order. Logic goes with the
+# first ring register that it drives.
+proc ring_clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+set groups [dict create]
+set first_x [dict create]
+foreach cell $cells {
+  set inst [lindex $cell 0]
+  lassign [$inst getLocation] x y
+  dict set first_x [$inst getName] $x
+  if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+    dict lappend groups [ring_clock_group $inst] [list $inst $x]
+  }
+}
+set group_order {}
+dict for {group members} $groups {
+  set total 0.0
+  foreach member $members {
+    set total [expr {$total + [lindex $member 1]}]
+  }
+  lappend group_order [list $group [expr {$total / [llength $members]}]]
+}
+set rank [dict create]
+set position 0
+foreach item [lsort -real -index 1 $group_order] {
+  foreach member [lsort -real -index 1 [dict get $groups [lindex $item 0]]] {
+    dict set rank [[lindex $member 0] getName] [incr position]
+  }
+}
+set ordered {}
+foreach cell $cells {
+  set inst [lindex $cell 0]
+  set key ""
+  if {[dict exists $rank [$inst getName]]} {
+    set key [dict get $rank [$inst getName]]
+  } else {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[dict exists $rank [[$load getInst] getName]]} {
+          set key [expr {[dict get $rank [[$load getInst] getName]] - 0.5}]
+          break
+        }
+      }
+    }
+  }
+  if {$key eq ""} {
+    set key [expr {$position * ([dict get $first_x [$inst getName]] / double($dbu) - $core_x0) / ($core_x1 - $core_x0)}]
+  }
+  lappend ordered [list $inst $key [lindex $cell 3]]
+}
+
+# Fill the site column by column from the west, each column to the planned
+# fill, in that order
+set column_width 20.0
+set ordered [lsort -real -index 1 $ordered]
+set next 0
+set placed 0
+for {set x0 $east_x0} {$x0 < $core_x1 && $next < [llength $ordered]} {set x0 [expr {$x0 + $column_width}]} {
+  set x1 [expr {min($x0 + $column_width, $core_x1)}]
+  foreach row $rows {
+    lassign $row y row_x0 row_x1
+    if {$x0 < $row_x0 || $next >= [llength $ordered]} continue
+    set row_cells {}
+    set row_width 0.0
+    while {$next < [llength $ordered] && ($row_width + [lindex $ordered $next 2] <= ($x1 - $x0) * $fill || ![llength $row_cells])} {
+      lappend row_cells [lindex $ordered $next]
+      set row_width [expr {$row_width + [lindex $ordered $next 2]}]
+      incr next
+    }
+    set gap [expr {($x1 - $x0 - $row_width) / ([llength $row_cells] + 1)}]
+    set x [expr {$x0 + $gap}]
+    foreach item $row_cells {
+      lassign $item inst key width
+      set snapped [expr {$core_x0 + floor(($x - $core_x0) / $site_width) * $site_width}]
+      $inst setLocation [expr {round($snapped * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus FIRM
+      incr placed
+      set x [expr {$x + $width + $gap}]
+    }
+  }
+}
+if {$placed != [llength $cells]} {
+  utl::error FLW 540 "placed $placed of [llength $cells] ring cells"
+}
+utl::info FLW 541 [format "%d ring cells in %d rows up to %.1f um, %.0f%% full" \
+  $placed [llength $rows] $site_y1 [expr {100 * $total_width / $capacity}]]
+
+# The rest of the design again, around the fixed ring
+do_placement $::global_placement_args
+foreach cell $cells {
+  [lindex $cell 0] setPlacementStatus PLACED
+}
