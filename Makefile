@@ -22,6 +22,7 @@ coverage:
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 # constraints and floorplan of the placed design
 early: $(PLACED_ODB)
@@ -43,6 +44,7 @@ signoff: flow-eco
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks own-cases || status=1; \
+	$(MAKE) --no-print-directory views views-check views-cases VIEWS_LEVEL=release || status=1; \
 	exit $$status
 
 clean:
