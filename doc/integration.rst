@@ -117,21 +117,32 @@ through two-flop synchronizers or registers that a toggle handshake holds
 stable.
 
 The timing models carry the block's clock insertion delay in their arcs
-from the clock pins. The latest run that records it, route_base_2, gives a
-mean ``clk`` insertion of 3.416 ns at slow (2.676 to 4.623 ns over 8,144
-registers, flow extraction). That run did not report ``ring_clk``, whose
-last figures are 1.85 ns at slow and 0.91 ns at fast in run route_base_1.
-The clock tree is being rebuilt for the next run, so these figures will
-change, and the models will give those of the release database. The chip
-should take the latency from the views of ``make views``, not from this page.
+from the clock pins. The core clock runs on a trunk of our own from the
+``clk`` pin to taps in each region of the block (see the plan, section Power,
+clock and scan). At the tree stage of run cts_base_17, with placement
+parasitics, its mean insertion is 3.365 ns at slow and 1.502 ns at fast, with
+0.246 ns of skew at slow, and the ``ring_clk`` insertion is 1.189 ns at slow
+and 0.561 ns at fast. These are estimates before routing. The views of the
+last routed release run (signoff_base_2, with the earlier tree) gave ``clk``
+insertion of 2.271 to 4.552 ns at slow, 1.465 to 3.186 ns at typical and
+1.033 to 2.402 ns at fast. The chip should take the latency from the views
+of ``make views``, not from this page.
+
+The models carry no OCV derates. With the block's 5% derates, flat timing
+of the last release run needed 0.11 to 0.44 ns more input setup and 0.10 to
+0.37 ns more input hold at slow than the model states (0.04 to 0.19 ns at
+fast), so the chip must keep that margin at the block's inputs or time the
+block flat. The model has a late clock-to-output arc only, and the early
+arrival lay within 1.1 ps of it.
 
 The port budgets of the interface specification (section Ports) count from
 the mean clock arrival at the block's registers, not from the clock pin, so
 a chip register that talks to the block must be balanced against that
 insertion. Sign-off allows the port registers 0.5 ns from the mean. Run
-signoff_base_2 read 1.304 ns on the register behind ``fc_bcr``, which is
-still open. Sign-off drove every input with an sg13g2_buf_4 and loaded every
-output with 10 fF.
+signoff_base_2, with the earlier tree, read 1.304 ns on the register behind
+``fc_bcr``. The new tree puts every port register within 0.125 ns of the mean
+at the tree stage (run cts_base_17). Sign-off drives every input with an
+sg13g2_buf_4 and loads every output with 10 fF.
 
 Resets
 ------
@@ -216,11 +227,13 @@ Hand-off views
 File                              Content
 ================================= =============================================
 ``waterfall_tdm.gds``             layout
-``waterfall_tdm.lef``             abstract
+``waterfall_tdm.lef``             abstract, with Metal1 to TopMetal1 blocked
+                                  over the whole outline
 ``waterfall_tdm_<corner>.lib``    timing models for the corners
                                   slow_1p08V_125C, typ_1p20V_25C and
                                   fast_1p32V_m40C
-``waterfall_tdm.v``               netlist
+``waterfall_tdm.v``               netlist without power pins
+``waterfall_tdm.pg.v``            netlist with power pins, for LVS
 ``waterfall_tdm_<corner>.spef``   sign-off parasitics of the same corners
 ``waterfall_tdm_<mode>.sdc``      the block's constraints in the modes func
                                   and shift
@@ -228,7 +241,14 @@ File                              Content
 
 Each timing model is written in a session that holds its own corner only,
 from constraints without a driving cell on the inputs, so the chip's own
-drivers set the input slew. Note that the kit has one fast view of the
+drivers set the input slew. The SDC files keep the block's own driving cell
+and output load, since they state its budgets. Their port delays name the
+register nearest the mean clock arrival, by its flat name inside the block, to
+which the chip adds the block's instance path. The abstract leaves the chip
+only TopMetal2 over the block, and the supply straps are reached from above.
+``make views-check`` reads each level's views back: the abstract's pins
+against their edges and layers, and each model's port arcs against flat
+timing of the same database. Note that the kit has one fast view of the
 SRAM, characterized at -55 C, which the flow uses at the fast corner.
 
 The eco level is the block under the late kit update. Its ports, pins,

@@ -1,5 +1,5 @@
 Own clock trunk, runs cts_base_6 and cts_base_7
-==============================================
+===============================================
 
 The release run ``signoff_base_2`` traced every failing timing class to the
 stock tree: 1.95 ns of skew, the channel 5 SRAM clock pins on a late tap, and
