@@ -148,6 +148,22 @@ and hold repair after the setup repair put delay on the same paths (setup went
 from +0.127 to -0.264 ns between the two). The global route stage repairs
 setup again; that is the release run's to show.
 
+cts_base_18: rebuffer chains (failed)
+-------------------------------------
+
+The channel 6 paths of ``cts_base_17`` ran through ten buf_1 rebuffer cells
+in a row that setup repair had strung after the occupancy adder, about
+1.2 ns. This run took every chain of rebuffer cells out after repair (68
+cells) and repaired again. Repair strung a longer chain on the same path,
+more than 17 buf_1, and setup fell to -0.583 ns::
+
+    [INFO FLW-0506] 68 rebuffer cells in chains taken out
+    STAGE 4_cts slow setup WNS -0.583 ns TNS -9.561 ns, fast hold WNS 0.050 ns TNS 0.000 ns, 74061 cells, 1227755 um2, utilization 55.6%, 291 delay cells, 8658 buf_1, 4426 inv_1
+
+The step was taken out again. The chain is repair's answer to a long net from
+the occupancy logic in the south corridor to the staging FIFO of channel 6,
+which placement put in the south of the west strip; the cause is there.
+
 ==============================  ============  ============  ============  ============
 Figure at the tree stage        cts_base_8    cts_base_10   cts_base_13   cts_base_17
 ==============================  ============  ============  ============  ============
