@@ -154,7 +154,7 @@ capacitance raised by 12% where the kit update matters.
      - serious
      - Copies are made only across regions (see C2), which leaves few long
        enable nets. The ones left are repaired with the ECO's setup margin
-       of 0.35 ns on sign-off's parasitics, and their loss under the
+       of 0.40 ns on sign-off's parasitics, and their loss under the
        update is measured per path class. An enable of its own for each
        copy is not built yet.
      - open: the kit update's cost per path class on the next routed

@@ -147,7 +147,11 @@ The usable time of one core stage at the slow corner is the period less
 uncertainty, clock-to-output, setup and 5% OCV:
 
 8.316 - 0.25 - 0.45 - 0.15 - 0.37 = about 7.1 ns, of which we leave
-0.25 ns for the late kit update (12% more Metal2 to Metal5 capacitance).
+0.40 ns for the late kit update (12% more Metal2 to Metal5 capacitance). The
+plan had 0.25 ns, but on the last release database the update cost the
+crossbar's paths to the frame register 0.369 ns and the packer loop 0.284 ns
+(run ``kit_cost_1``). The timing ECO repairs setup to this margin on
+sign-off's parasitics.
 
 ============================== ==============================================
 Path                           Budget

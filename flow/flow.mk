@@ -57,7 +57,7 @@ flow-eco: flow-final
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cd $(FLOW_ROOT) && signoff run signoff/waterfall_tdm.toml -D variant=base --only parasitics -j 4 --out $(ECO_PARASITICS)
 	cd $(FLOW_ROOT) && ECO_BASE=$(FLOW_RESULTS) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_RESULTS=$(ECO_RESULTS) \
-	  ECO_SETUP_MARGIN=0.35 ECO_HOLD_MARGIN=0.08 \
+	  ECO_SETUP_MARGIN=0.40 ECO_HOLD_MARGIN=0.08 \
 	  openroad -no_init -threads 8 -exit -log $(ECO_LOGS)/6_0_eco.log flow/eco.tcl
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=eco NUM_CORES=8 do-6_report do-gds

@@ -1,0 +1,201 @@
+# Late kit update on the frozen routed database
+# Environment: UPDATE_BASE (results folder of the release), UPDATE_KIT (the updated kit),
+# UPDATE_PARASITICS (sign-off's SPEF of the release with the updated rules), UPDATE_RESULTS,
+# UPDATE_SETUP_MARGIN, UPDATE_HOLD_MARGIN, UPDATE_ROUTE_THREADS, UPDATE_REROUTE (changed or all)
+
+set kit $::env(UPDATE_KIT)
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Withdrawn cells and the size that takes each one's place
+set withdrawn [regexp -all -inline {\S+} [read [open $kit/withdrawn.txt]]]
+set substitute [dict create {*}[read [open $kit/substitutes.txt]]]
+
+# The release database still holds the withdrawn cells, so their own Liberty is read
+# beside the updated one until they are gone. Repair never picks them.
+define_corners slow fast
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  read_liberty -corner $corner $kit/lib/sg13g2_stdcell_$name.lib
+  read_liberty -corner $corner $kit/lib/sg13g2_withdrawn_$name.lib
+}
+read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
+read_db $::env(UPDATE_BASE)/6_final.odb
+set ::clock_tree_built 1
+read_sdc constraints/waterfall_tdm.sdc
+source $kit/setRC.tcl
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source flow/fastroute.tcl
+set_dont_use [concat {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2} $withdrawn]
+
+set block [ord::get_db_block]
+
+# Pin shapes of each net, to find the nets that the update touches
+proc net_signature {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend items "[[$iterm getInst] getName] [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend items [$bterm getName]
+  }
+  lsort $items
+}
+proc signal_nets {block} {
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set found [$net getName] [net_signature $net]
+  }
+  return $found
+}
+proc census {block cells} {
+  set count [dict create]
+  foreach cell $cells {
+    dict set count $cell 0
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $count $master]} {
+      dict incr count $master
+    }
+  }
+  return $count
+}
+
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set before [signal_nets $block]
+utl::info FLW 710 "withdrawn cells in the release: [census $block $withdrawn]"
+
+# Withdrawn buffers and inverters one size up
+# The swap comes ahead of the parasitics, which would otherwise be left pending
+# outside the resizer and stop the first repair with EST-0104. Pins and wires stay
+# as they are until legalization, so sign-off's SPEF still holds for these nets.
+set swapped 0
+set delay_cells {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $withdrawn} continue
+  if {[dict exists $substitute $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $substitute $master]]
+    incr swapped
+  } else {
+    lappend delay_cells [$inst getName]
+  }
+}
+utl::info FLW 711 "$swapped withdrawn buffers and inverters swapped for the next size"
+
+# Sign-off's parasitics of the updated rules
+# Unchanged nets keep sign-off's SPEF, and the nets that the update changes are
+# estimated from placement. The release's timing ECO estimated them from global
+# routes, but with routes in memory remove_buffers merges the two nets' routes, and
+# the routes miss a pin on 24 nets, some of them at delay cells (GRT-0703).
+estimate_parasitics -placement
+read_spef -corner slow $::env(UPDATE_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(UPDATE_PARASITICS)/fast_1p32V_m40C.spef
+puts [format "Update swapped: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+
+# Delay cells out, then hold is repaired with the remaining buffers
+remove_buffers {*}[lmap name $delay_cells { sta::find_instance $name }]
+set left [census $block $withdrawn]
+utl::info FLW 712 "[llength $delay_cells] delay cells to remove, left after removal: $left"
+dict for {cell count} $left {
+  if {$count} {
+    utl::error FLW 713 "$count instances of withdrawn $cell left in the design"
+  }
+}
+puts [format "Update without withdrawn cells: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+
+# Repair, with global routing for the guides of the nets that it changes
+# Setup repair keeps every buffer, since a removal merges routes (GRT-0703 above).
+set reroute_all [expr {$::env(UPDATE_REROUTE) eq "all"}]
+if {!$reroute_all} {
+  global_route
+  global_route -start_incremental
+}
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(UPDATE_SETUP_MARGIN) -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(UPDATE_HOLD_MARGIN) -max_buffer_percent 40 -verbose
+puts [format "Update repaired: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+
+# Only new and resized cells move in legalization
+set movable [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set movable $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $movable [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::info FLW 714 "[dict size $movable] new or resized cells legalized"
+
+# Rip up every net whose pins changed, or every signal net, then route them again
+# Routing only the changed nets (about 29,000 of 79,000) left the global routes
+# congested: the router's congestion loop, which takes the tree's non-default rule
+# off one clock net after another, ran for over two hours, and with the overflow
+# allowed the detailed router stalled near 24,000 violations. UPDATE_REROUTE=all
+# routes the whole design again instead.
+set after [signal_nets $block]
+set ripped 0
+dict for {name signature} $after {
+  if {!$reroute_all && [dict exists $before $name] && [dict get $before $name] eq $signature} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr ripped
+}
+utl::info FLW 715 "$ripped nets to route again"
+if {$reroute_all} {
+  global_route -allow_congestion
+} else {
+  global_route -end_incremental -allow_congestion
+}
+set_thread_count $::env(UPDATE_ROUTE_THREADS)
+set route_args [list -output_drc $::env(UPDATE_RESULTS)/update_route_drc.rpt -or_seed 7 -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas on the rerouted nets
+for {set round 0} {$round < 3} {incr round} {
+  if {![check_antennas]} break
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if {[check_antennas]} {
+  utl::warn FLW 716 "antenna violations remain after the update"
+}
+
+# Fill, supplies and result
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+utl::info FLW 717 "withdrawn cells after the update: [census $block $withdrawn]"
+write_db $::env(UPDATE_RESULTS)/6_1_fill.odb
+
+# Extraction changes the router's patches, so it comes after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx/IHP_rcx_patterns.rules
+write_spef $::env(UPDATE_RESULTS)/update_end.spef
+read_spef $::env(UPDATE_RESULTS)/update_end.spef
+puts [format "Update end: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]

@@ -29,7 +29,7 @@ so.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 8.316 ns, slack >= 0 | -3.279 ns on 41 endpoints, 33 in channel 5 (stock tree); -0.353 ns at the new tree stage, all in channel 6's buffer controller | `signoff_base_2`, `cts_base_17` |
-| Setup margin kept for the kit update | 0.25 ns (plan) | not met | `signoff_base_2` |
+| Setup margin kept for the kit update | 0.40 ns (plan; 0.25 ns before the update's cost was measured) | not met; the update costs 0.369 ns on the crossbar to the frame register and 0.284 ns on the packer loop | `signoff_base_2`, `kit_cost_1` |
 | Hold at fast | slack >= 0 | -0.015 ns on one shift path of the ring side (stock tree); +0.050 ns after 291 delay cells at the new tree stage | `signoff_base_2`, `cts_base_17` |
 | Registers at ports within the clock mean | 0.5 ns with macros (0.35 ns at the tree stage) | 1.304 ns on `u_frame_sched.bcr_in` (stock tree); 0.125 ns at the new tree stage | `signoff_base_2`, `cts_base_17` |
 | Clock-pin slew at typical | 150 ps (130 ps at the tree stage) | 2,112 ps on 213 of 9,099 pins (stock tree); 104 ps at slow at the new tree stage | `signoff_base_2`, `cts_base_17` |
@@ -83,7 +83,20 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - Five clock leaf nets over 300 um, and the review's C1: a gate copy shares
   its gate's enable net, which costs enables up to 0.43 ns under the kit
   update.
-- The kit-update ECO level (`waterfall_tdm_eco`): see below.
+- The kit-update ECO level (`waterfall_tdm_eco`) is not signed off and has
+  no database yet. `eco/kit_update.py` derives the updated kit by script from
+  the installed one (Liberty and cell LEF without the five withdrawn cells,
+  found by rule; layer RC and sign-off's extraction rules with Metal2 to
+  Metal5 capacitance times 1.12; `MIN_BUF_CELL_AND_PORTS` moved to
+  sg13g2_buf_2), `eco/withdrawn_check.py` counts withdrawn instances in a
+  database or netlist, and `make -f eco/kit.mk kit-cases` shows both failing
+  on their bad inputs. The ECO stage (`eco/update.tcl`, `make -f eco/kit.mk
+  flow-update`) and `signoff/waterfall_tdm_eco.toml` (updated corners, LEF
+  and a `[frozen]` table against the release) are written. On the last
+  release database the stage swapped the withdrawn buffers and inverters,
+  took out 4,615 delay cells and put in 7,266 hold buffers, and its detailed
+  route had not finished when this commit landed. `make signoff` does not run
+  this level yet.
 - `runs/signoff.csv` has no row yet. It is written by a run with
   `--record` once the figures are worth keeping.
 - The kit's TM2.bR deck check is shielded and misses a plain violation, so
