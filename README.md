@@ -69,10 +69,11 @@ placed database in CI.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- No routed run of the new clock structure has finished yet. A release run
-  of commit b83d11e reached a global route without overflow and setup of
-  -0.225 ns after repair there (channel 6), and was still routing when this
-  commit landed.
+- No routed run of the new clock structure has finished yet. The release
+  run of commit b83d11e (`route_base_3` in `runs/runs.csv`) routed globally
+  without overflow, read -0.225 ns of setup (channel 6) and +0.050 ns of hold
+  after repair there, and finished detailed routing with 0 violations; it was
+  in its antenna rounds, before the ECO and sign-off, when this commit landed.
 - Setup at slow, hold at fast, the port register offset, the clock-pin slew
   and the two buffers over 300 fF stand as the last release run found them.
   The ECO no longer uses buf_1, which made those two buffers.
