@@ -126,7 +126,8 @@ repair_timing -hold -hold_margin $::env(UPDATE_HOLD_MARGIN) -max_buffer_percent 
 puts [format "Update repaired: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
   [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
 
-# Only new and resized cells move in legalization
+# Only new and resized cells move in legalization, unless every net is routed again
+# Locked neighbours pushed hold buffers up to 294 um from where repair put them.
 set movable [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -137,7 +138,7 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
   if {[dict exists $movable [$inst getName]]} {
     $inst setPlacementStatus PLACED
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && !$reroute_all} {
     $inst setPlacementStatus LOCKED
   }
 }
