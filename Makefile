@@ -36,8 +36,9 @@ ci-own-checks: $(PLACED_ODB)
 	$(MAKE) --no-print-directory scan-check own-cases CHECK_DB=$(PLACED_ODB)
 
 # The routed design after its timing ECO, from a clean checkout through GDS, then
-# every sign-off check and the project's own. All of them run before the target
-# fails.
+# every sign-off check and the project's own, the release's views, and then the
+# late kit update on the frozen release database with its own sign-off and views.
+# All of them run before the target fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 signoff: flow-eco
@@ -45,6 +46,9 @@ signoff: flow-eco
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks own-cases || status=1; \
 	$(MAKE) --no-print-directory views views-check views-cases VIEWS_LEVEL=release || status=1; \
+	$(MAKE) --no-print-directory -f eco/kit.mk kit-cases flow-update || status=1; \
+	$(MAKE) --no-print-directory -f eco/kit.mk signoff-update SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory views views-check VIEWS_LEVEL=eco || status=1; \
 	exit $$status
 
 clean:

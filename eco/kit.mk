@@ -29,6 +29,8 @@ UPDATE_PARASITICS := build/signoff/eco_release_parasitics
 UPDATE_CONFIG := signoff/waterfall_tdm_eco.toml
 UPDATE_VARS = -D release=$(UPDATE_RELEASE) -D synthesis=$(UPDATE_SYNTHESIS)
 
+SIGNOFF_ARGS ?=
+
 .PHONY: kit-update withdrawn-check kit-cases flow-update signoff-update kit-cost
 
 kit-update: $(KIT_DIR)/withdrawn.txt
@@ -61,7 +63,7 @@ flow-update: kit-update $(UPDATE_RELEASE)/6_final.odb
 # Sign-off of the ECO level, and the withdrawn-cell check. Both run before the target fails.
 signoff-update: kit-update
 	status=0; \
-	signoff run $(UPDATE_CONFIG) $(UPDATE_VARS) -j 4 --out build/signoff/eco_full || status=1; \
+	signoff run $(UPDATE_CONFIG) $(UPDATE_VARS) -j 4 $(SIGNOFF_ARGS) --out build/signoff/eco_full || status=1; \
 	$(MAKE) --no-print-directory -f eco/kit.mk withdrawn-check || status=1; \
 	exit $$status
 

@@ -347,3 +347,10 @@ foreach sram $srams {
 }
 
 utl::info FLW 527 "[llength $::clock_trunk_buffers] trunk, tap and SRAM buffers, [llength $::clock_tap_nets] tap nets"
+
+# Gates that were moved or copied to their registers' centroid, and the new
+# buffers, can share a site. The tree builder dropped one of two gates on the
+# same point of a tap net and left its clock pin open (run route_base_3), so
+# every cell is legalized before the tree is built.
+detailed_placement
+check_clock_pins "before the tree"

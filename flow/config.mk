@@ -78,6 +78,11 @@ export SLEW_MARGIN = 60
 # Sign-off's maximum RC read 405 fF on window flops that the flow had kept under
 # Liberty's 300 fF, so repair keeps a fifth of the limit in hand.
 export CAP_MARGIN = 20
+# No repair buffers of drive 1. The release run of b83d11e missed setup by
+# 0.496 ns on the packer's slot_channel select into frame_data, where placement's
+# fanout repair had strung five buf_1 in series (0.49 to 0.72 ns each at slow),
+# and the late kit update withdraws buf_1 in any case.
+export DONT_USE_CELLS += sg13g2_buf_1
 
 # Clock tree
 # A buffer distance of 200 um gave 10 levels and 3.0 ns of insertion at slow

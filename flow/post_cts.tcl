@@ -1,6 +1,9 @@
 # Clock padding, then timing repair against port budgets that follow the built tree
 
+source [file join $::env(WATERFALL_FLOW_DIR) clock_pins.tcl]
+check_clock_pins "after the tree"
 source [file join $::env(WATERFALL_FLOW_DIR) clock_balance.tcl]
+check_clock_pins "after padding"
 
 # The SDC's at_mean_arrival names a reference register only once the tree
 # exists, so we read the constraints again before repair.

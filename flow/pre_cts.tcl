@@ -27,6 +27,7 @@ if {$detached != 16} {
 }
 utl::info FLW 504 "detached $detached SRAM clock pins from clk for the tree"
 
+source [file join $::env(WATERFALL_FLOW_DIR) clock_pins.tcl]
 source [file join $::env(WATERFALL_FLOW_DIR) clock_trunk.tcl]
 
 # Tree builder arguments

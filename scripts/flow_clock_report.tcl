@@ -24,10 +24,14 @@ source flow/scan_trace.tcl
 
 set block [ord::get_db_block]
 set out [open $::env(CLOCK_REPORT) w]
+set ::clock_failures 0
 proc say {line} {
   upvar #0 out out
   puts $line
   puts $out $line
+  if {[string match "CLOCK FAIL*" $line]} {
+    incr ::clock_failures
+  }
 }
 
 # Rising-edge clock arrival of a pin in ns, as {corner ns}
@@ -46,15 +50,25 @@ proc mean {values} {
 # Register clock pins by clock, clock gates and SRAMs aside
 worst_slack -max
 set sinks [dict create]
+set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {[[$inst getMaster] isBlock]} continue
+  set clocked 0
   foreach clock {clk ring_clk} {
     set times [arrival $pin $clock]
     if {[llength $times]} {
       dict set sinks $clock [get_full_name $pin] $times
+      set clocked 1
     }
   }
+  if {!$clocked} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+# A register that no clock reaches would drop out of every figure below
+if {[llength $unclocked]} {
+  say "CLOCK FAIL: [llength $unclocked] register clock pins have no arrival of clk or ring_clk, such as [lrange $unclocked 0 4]"
 }
 if {![dict exists $sinks clk] || ![dict exists $sinks ring_clk]} {
   say "CLOCK FAIL: no propagated arrivals at the registers of clk or ring_clk"
@@ -295,3 +309,7 @@ say [format "CLOCK network largest fanout %d on %s" $worst_fanout $worst_fanout_
 say [format "CLOCK leaf nets %d, %d reach over 300 um, longest %.0f um on %s (%d registers)" \
   [llength $leaves] $long [lindex $leaves 0 1] [lindex $leaves 0 0] [lindex $leaves 0 2]]
 close $out
+# The report fails the stage on any of its own failures
+if {$::clock_failures} {
+  exit 1
+}

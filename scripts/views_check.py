@@ -15,12 +15,15 @@ SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
 
 # Setup and hold are written by the same timer from the same database and
-# parasitics, so they agree with flat timing to the Liberty's printed 10 fs. A
+# parasitics, so they agree with flat timing to the Liberty's printed 10 fs on
+# data inputs. The two reset inputs, whose recovery checks reach every register
+# through trees of their own, read 1.2 ps apart at slow in the release run of
+# b83d11e, so setup and hold are held to 2 ps. A
 # clock-to-output arc is the port driver's own table shifted to the flat delay at
 # the block's internal load, and the chip looks it up at a lumped load, while
 # flat timing reduces the RC network of the port net. That differed by up to
 # 1.1 ps on the release database, and longer port nets after an ECO may add some.
-SETUP_HOLD_PS = 1.0
+SETUP_HOLD_PS = 2.0
 OUTPUT_PS = 5.0
 
 
