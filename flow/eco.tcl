@@ -13,6 +13,23 @@ read_db $::env(ECO_BASE)/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/waterfall_tdm.sdc
 source $platform/setRC.tcl
+# Sign-off times setup on maximum RC, the extraction rules' capacitance times
+# 1.12, and hold on minimum RC, times 0.88. Nets that repair changes are
+# estimated from their global routes with the flow's layer values, which are
+# nominal, so those values are scaled the same way for each corner. Without
+# it the release run of b83d11e read +0.012 ns at the end of repair and sign-off
+# -0.496 ns on the same path.
+set rc_file [open $platform/setRC.tcl]
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    set_layer_rc -corner slow -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.12}]
+    set_layer_rc -corner fast -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 0.88}]
+  } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+    set_wire_rc -$kind -corner slow -resistance $resistance -capacitance [expr {$capacitance * 1.12}]
+    set_wire_rc -$kind -corner fast -resistance $resistance -capacitance [expr {$capacitance * 0.88}]
+  }
+}
+close $rc_file
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source flow/fastroute.tcl
@@ -222,5 +239,5 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(ECO_RESULTS)/eco_end.spef
 read_spef $::env(ECO_RESULTS)/eco_end.spef
-puts [format "ECO end: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
+puts [format "ECO end (nominal extraction rules): slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
   [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
