@@ -89,6 +89,18 @@ Target                What it checks
                       need a slew measurement of our own
 ===================== ============================================================
 
+Two checks run inside the flow and stop it. ``flow/clock_pins.tcl`` fails
+when a register or clock gate has no driver on its clock pin; the tree hooks
+run it before the tree is built, after it and after the padding. The clock
+report (``scripts/flow_clock_report.tcl``, after the tree and on the final
+database) fails when a register has no arrival of ``clk`` or ``ring_clk``, or
+an SRAM clock pin has none. Both were added after the release run
+``signoff_base_3``, where the tree builder left two clock gates without a
+clock and the tree-stage report had counted only the registers that a clock
+reached. ``clock_pins.tcl`` was seen to fail on that run's tree database
+(``2 of 9392 clock pins have no driver``); that database can't be kept in
+``tests/cases``, so ``make own-cases`` does not repeat it.
+
 CI runs ``x-check``, ``slew-guard``, ``check-floorplan``, ``scan-check`` and
 ``own-cases`` on the globally placed database. ``make signoff`` runs all of
 them on the final database after the whole ``signoff`` run.
@@ -98,7 +110,12 @@ The kit's DRC deck reports nothing for a plain TM2.bR fault (two 6 um lines
 measures the rule itself. No check of our own repeats the routing layer
 limit, which ``signoff`` holds through the locked ``top_layer``.
 
-All of them passed in the release run on the ECO database and its GDS
-(``runs/signoff_base_2.rst``), and ``own-cases`` caught every bad input there.
+All of them passed in the release run ``signoff_base_2`` on the ECO database
+and its GDS, and ``own-cases`` caught every bad input there. In
+``signoff_base_3`` the scan trace, the netlist's four-state run and the layout
+check's chain test failed on the ten unclocked registers and the others
+passed. ``own-cases`` caught every bad input but the scan-enable case, whose
+run stopped at the chain trace on the same registers before the shift that
+the case breaks (``runs/signoff_base_3.rst``).
 The scan shift holds the clock-gate test enable at 1, so the gating itself is
 not exercised there, and the SRAM outputs are held at 0 in that run.

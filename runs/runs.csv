@@ -31,4 +31,5 @@ cts_base_16,clock tree (own trunk),-0.220,-0.506,0.015,,,1244301,56.3,74597,362,
 cts_base_17,clock tree (own trunk),-0.353,-6.417,0.050,,,1227837,55.6,74071,291,8669,4426,cts_base_8.rst
 cts_base_18,clock tree (rebuffer chains taken out and repaired again),-0.583,-9.561,0.050,,,1227755,55.6,74061,291,8658,4426,cts_base_8.rst
 kit_cost_1,kit update cost on signoff_base_2 (sign-off parasitics with updated rules),-3.943,-69.52,,,,,,,,,,kit_cost_1.rst
-route_base_3,global route of the release run of b83d11e (detailed route 0 violations; stopped in antenna rounds at landing),-0.225,-1.9,0.050,0,0,,,,,,,README.md
+route_base_3,global route of the release run of b83d11e (detailed route 0 violations),-0.225,-1.9,0.050,0,0,,,,,,,signoff_base_3.rst
+signoff_base_3,sign-off of the release run of b83d11e (10 registers unclocked by a dropped gate),-0.496,-0.936,0.062,0,0,1233088,55.8,74404,447,8686,4417,signoff_base_3.rst
