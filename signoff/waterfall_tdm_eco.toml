@@ -21,20 +21,29 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "build/kit/lef/sg1
 start = "$release/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]
 
-# Updated Liberty and extraction rules of each locked corner
+# Updated Liberty and extraction rules of each locked corner. The withdrawn cells'
+# own Liberty (the installed kit's, those five cells alone) is read beside it so
+# that the frozen comparison knows the function of the cells that the start
+# database still holds; without it every swapped or removed one read as a removed
+# cell (22,342 changes in the trial on signoff_base_3). A withdrawn cell left in
+# the final database still fails routing:platform through the updated LEF, and
+# make withdrawn-check.
 [[corner]]
 name = "slow_1p08V_125C"
 lib = "build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+extra_lib = ["build/kit/lib/sg13g2_withdrawn_slow_1p08V_125C.lib"]
 rcx = "build/kit/rcx/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
 lib = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+extra_lib = ["build/kit/lib/sg13g2_withdrawn_typ_1p20V_25C.lib"]
 rcx = "build/kit/rcx/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
 lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+extra_lib = ["build/kit/lib/sg13g2_withdrawn_fast_1p32V_m40C.lib"]
 rcx = "build/kit/rcx/IHP_rcx_patterns.rules"
 
 [[inserted]]
