@@ -20,7 +20,7 @@ UPDATE_SYNTHESIS ?= build/flow/results/ihp-sg13g2/waterfall_tdm/base
 UPDATE_SDC = $(firstword $(wildcard $(UPDATE_RELEASE)/6_1_fill.sdc $(UPDATE_RELEASE)/6_final.sdc))
 
 # changed: only the nets that the update touches; all: every signal net (see eco/update.tcl)
-UPDATE_REROUTE ?= all
+UPDATE_REROUTE ?= changed
 
 UPDATE_RESULTS := build/flow/results/ihp-sg13g2/waterfall_tdm/update
 UPDATE_LOGS := build/flow/logs/ihp-sg13g2/waterfall_tdm/update
@@ -31,7 +31,7 @@ UPDATE_VARS = -D release=$(UPDATE_RELEASE) -D synthesis=$(UPDATE_SYNTHESIS)
 
 SIGNOFF_ARGS ?=
 
-.PHONY: kit-update withdrawn-check kit-cases flow-update signoff-update kit-cost
+.PHONY: kit-update withdrawn-check kit-cases flow-update flow-update-timing signoff-update kit-cost
 
 kit-update: $(KIT_DIR)/withdrawn.txt
 
@@ -57,6 +57,20 @@ flow-update: kit-update $(UPDATE_RELEASE)/6_final.odb
 	UPDATE_DB=$(UPDATE_RESULTS)/6_1_fill.odb UPDATE_KIT=$(KIT_DIR) \
 	  openroad -no_init -threads 4 -exit -log $(UPDATE_LOGS)/6_0_update_masters.log eco/update_masters.tcl
 	cp $(UPDATE_SDC) $(UPDATE_RESULTS)/6_1_fill.sdc
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath eco/config.mk) UPDATE_KIT=$(abspath $(KIT_DIR)) \
+	  FLOW_VARIANT=update NUM_CORES=4 do-6_report do-gds
+	$(MAKE) --no-print-directory -f eco/kit.mk flow-update-timing
+
+# The update's timing ECO on its own routed database, against sign-off's parasitics
+# of it with the updated rules (see eco/update_timing.tcl), finished by ORFS again
+UPDATE_TIMING_PARASITICS := build/signoff/eco_update_parasitics
+flow-update-timing: kit-update
+	signoff run $(UPDATE_CONFIG) $(UPDATE_VARS) -D results=$(UPDATE_RESULTS) --only parasitics -j 4 --out $(UPDATE_TIMING_PARASITICS)
+	UPDATE_KIT=$(KIT_DIR) UPDATE_DB=$(UPDATE_RESULTS)/6_final.odb UPDATE_PARASITICS=$(UPDATE_TIMING_PARASITICS)/parasitics \
+	  UPDATE_RESULTS=$(UPDATE_RESULTS) UPDATE_SETUP_MARGIN=0.2 UPDATE_HOLD_MARGIN=0.05 UPDATE_ROUTE_THREADS=6 \
+	  openroad -no_init -threads 4 -exit -log $(UPDATE_LOGS)/6_0_update_timing.log eco/update_timing.tcl
+	UPDATE_DB=$(UPDATE_RESULTS)/6_1_fill.odb UPDATE_KIT=$(KIT_DIR) \
+	  openroad -no_init -threads 4 -exit -log $(UPDATE_LOGS)/6_0_update_timing_masters.log eco/update_masters.tcl
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath eco/config.mk) UPDATE_KIT=$(abspath $(KIT_DIR)) \
 	  FLOW_VARIANT=update NUM_CORES=4 do-6_report do-gds
 

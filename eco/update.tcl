@@ -126,8 +126,12 @@ repair_timing -hold -hold_margin $::env(UPDATE_HOLD_MARGIN) -max_buffer_percent 
 puts [format "Update repaired: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
   [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
 
-# Only new and resized cells move in legalization, unless every net is routed again
-# Locked neighbours pushed hold buffers up to 294 um from where repair put them.
+# Only new and resized cells move in legalization. Letting every cell move when
+# every net is routed again moved unchanged cells up to 100 um on the
+# signoff_base_3 trial, among them the ring counter's carry chain, whose worst path
+# went from +1.611 ns in the release to -2.217 ns. Locked neighbours can push a
+# hold buffer far from where repair put it (294 um once, with 7,266 of them), so
+# the timing stage that follows repairs again on the routed result.
 set movable [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -138,7 +142,7 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
   if {[dict exists $movable [$inst getName]]} {
     $inst setPlacementStatus PLACED
-  } elseif {[$inst getPlacementStatus] eq "PLACED" && !$reroute_all} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -151,11 +155,13 @@ foreach inst [$block getInsts] {
 utl::info FLW 714 "[dict size $movable] new or resized cells legalized"
 
 # Rip up every net whose pins changed, or every signal net, then route them again
-# Routing only the changed nets (about 29,000 of 79,000) left the global routes
-# congested: the router's congestion loop, which takes the tree's non-default rule
-# off one clock net after another, ran for over two hours, and with the overflow
-# allowed the detailed router stalled near 24,000 violations. UPDATE_REROUTE=all
-# routes the whole design again instead.
+# On a database with 4,615 delay cells to remove and 7,266 hold buffers to add,
+# routing only the changed nets (about 29,000 of 79,000) left the global routes
+# congested, and the detailed router stalled near 24,000 violations. On the
+# signoff_base_3 database (447 delay cells, 423 hold buffers) the 19,275 changed
+# nets routed to no violation in about 100 minutes on 6 threads, antenna rounds
+# included, with other runs on the machine. UPDATE_REROUTE=all routes every
+# signal net again.
 set after [signal_nets $block]
 set ripped 0
 dict for {name signature} $after {
