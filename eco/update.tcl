@@ -127,7 +127,7 @@ puts [format "Update repaired: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS
   [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
 
 # Only new and resized cells move in legalization. Letting every cell move when
-# every net is routed again moved unchanged cells up to 100 um on the
+# every net is routed again moved unchanged cells by about 100 um on the
 # signoff_base_3 trial, among them the ring counter's carry chain, whose worst path
 # went from +1.611 ns in the release to -2.217 ns. Locked neighbours can push a
 # hold buffer far from where repair put it (294 um once, with 7,266 of them), so
