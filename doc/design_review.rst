@@ -197,3 +197,32 @@ capacitance raised by 12% where the kit update matters.
      - Padding rounds repeat until the tap means lie within half a pad.
        Taps whose own trees span over 0.25 ns are not narrowed yet.
      - ``cts_base_17`` balance log and clock report
+   * - C6
+     - Found by sign-off, not by the review. Gates moved or copied to the
+       centroid of their registers shared a site in 17 pairs on tap nets,
+       and the tree builder dropped one gate of two pairs: two copies had
+       no clock, ten registers were unclocked, and equivalence, gate-level
+       simulation, crossings and the scan trace failed
+       (``signoff_base_3``). The tree-stage report counted only registers
+       that a clock reached, so it did not show it.
+     - serious
+     - Every cell is legalized before the tree is built, and
+       ``flow/clock_pins.tcl`` stops the flow when a register or gate has
+       no clock driver (before the tree, after it, after padding). The
+       clock report fails when a register has no clock arrival.
+     - ``signoff_base_4``: all 9,395 clock pins driven at each step, and
+       equivalence, gate simulation, crossings and the scan trace pass
+   * - C7
+     - Found by sign-off, not by the review. The ring site packs only the
+       ring's registers, ordered in each clock group by their x in the
+       first placement: the bits of one 16-bit ring counter lay at both
+       ends of a column, 300 um apart, the counter's logic was placed
+       apart from them, and the carry chain missed setup by 1.330 ns at
+       sign-off (``signoff_base_4``).
+     - serious
+     - Not fixed. Packing the bits in the order of their names put them
+       in neighbouring rows but left the carry chain's gates far from them
+       (34 to 130 fF on drive-1 cells) and the path at -1.482 ns at the
+       tree stage (``route_trial_5``), so that change was taken back. The
+       counter's logic has to be placed with its registers.
+     - open

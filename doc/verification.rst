@@ -116,6 +116,8 @@ and its GDS, and ``own-cases`` caught every bad input there. In
 check's chain test failed on the ten unclocked registers and the others
 passed. ``own-cases`` caught every bad input but the scan-enable case, whose
 run stopped at the chain trace on the same registers before the shift that
-the case breaks (``runs/signoff_base_3.rst``).
+the case breaks (``runs/signoff_base_3.rst``). In ``signoff_base_4`` all of
+them passed again and ``own-cases`` caught every bad input
+(``runs/signoff_base_4.rst``).
 The scan shift holds the clock-gate test enable at 1, so the gating itself is
 not exercised there, and the SRAM outputs are held at 0 in that run.

@@ -53,12 +53,8 @@ set site_y1 [expr {$y}]
 # Order along the site
 # Each clock gate's registers are kept together, so that the tree below the gate
 # stays local. Groups follow each other in the order of their mean x in the first
-# placement, and within a group the registers follow their names, so that the
-# bits of a bus sit in neighbouring rows. Ordered by their first placement
-# instead, the bits of one 16-bit ring counter lay at both ends of a column, 300
-# um apart, and its carry chain missed setup by 2.7 ns before the timing ECO
-# (release run of aebc8c9). Logic goes with the first ring register that it
-# drives.
+# placement, and a group's registers keep their own order. Logic goes with the
+# first ring register that it drives.
 proc ring_clock_group {inst} {
   set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
@@ -89,8 +85,8 @@ dict for {group members} $groups {
 set rank [dict create]
 set position 0
 foreach item [lsort -real -index 1 $group_order] {
-  foreach name [lsort -dictionary [lmap member [dict get $groups [lindex $item 0]] {[lindex $member 0] getName}]] {
-    dict set rank $name [incr position]
+  foreach member [lsort -real -index 1 [dict get $groups [lindex $item 0]]] {
+    dict set rank [[lindex $member 0] getName] [incr position]
   }
 }
 set ordered {}

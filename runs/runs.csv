@@ -33,3 +33,7 @@ cts_base_18,clock tree (rebuffer chains taken out and repaired again),-0.583,-9.
 kit_cost_1,kit update cost on signoff_base_2 (sign-off parasitics with updated rules),-3.943,-69.52,,,,,,,,,,kit_cost_1.rst
 route_base_3,global route of the release run of b83d11e (detailed route 0 violations),-0.225,-1.9,0.050,0,0,,,,,,,signoff_base_3.rst
 signoff_base_3,sign-off of the release run of b83d11e (10 registers unclocked by a dropped gate),-0.496,-0.936,0.062,0,0,1233088,55.8,74404,447,8686,4417,signoff_base_3.rst
+route_base_4,global route of the release run of aebc8c9 (detailed route 0 violations),-0.294,,,0,0,,,,,,,signoff_base_4.rst
+signoff_base_4,sign-off of the release run of aebc8c9 (setup alone fails; ring counter),-1.330,-15.02,0.060,0,0,1252840,56.7,74410,482,0,4408,signoff_base_4.rst
+update_trial_1,kit update trial on the signoff_base_3 database (every net routed again),-2.217,-40.0,-0.035,,0,,,,0,0,0,update_trial_1.rst
+route_trial_5,ring registers packed in name order (taken back),-1.482,,0.050,5,,,,,,,,route_trial_5.rst

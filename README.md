@@ -7,7 +7,7 @@ channels each pass through zero suppression into their own two-port
 triggered events and the trigger primitives as one 384-bit frame per bunch
 crossing, three 128-bit words, to the serializer beside the east edge.
 
-![Routed layout of run signoff_base_2 (stock clock tree): eight SRAMs in two columns of facing pairs, the west strip of channel inputs and the east region of windows, packer and crossbar](runs/signoff_base_2.png)
+![Routed layout of run signoff_base_4 (drawn from its GDS by scripts/flow_route_image.py): eight SRAMs in two columns of facing pairs, the west strip of channel inputs and the east region of windows, packer, crossbar and the register ring](runs/signoff_base_4.png)
 
 The ports and registers are specified in `doc/interface.rst`, the
 floorplan, clocking and budgets in `doc/plan.rst`, the review of the plan
@@ -18,30 +18,28 @@ in `doc/design_review.rst` and the bench and own checks in
 ## Targets and results
 
 The design is **not signed off**. The RTL is frozen at commit 7a81830.
-The routed figures below come from the last whole release run with the
-designed clock structure, `make signoff` on a clean checkout of commit
-b83d11e (runs `route_base_3` and `signoff_base_3`, recorded in
-`runs/signoff_base_3.rst`). That run failed sign-off on setup and on ten
-registers that a dropped clock gate left unclocked; commits 2a881b4 and
-aebc8c9 fix both causes, and the release run of aebc8c9 had not finished when
-this commit landed. Tree-stage figures come from `cts_base_17`, with placement
-parasitics at slow; those rows say so.
+The release figures below come from the last whole release run,
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit aebc8c9
+(run `signoff_base_4`, recorded in `runs/signoff_base_4.rst`). Every sign-off
+check passed there but setup at slow, which the ring counter's carry chain
+misses by 1.330 ns. Tree-stage figures come from `cts_base_17`,
+with placement parasitics at slow; those rows say so.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 8.316 ns, slack >= 0 | -0.496 ns on 12 endpoints, 0.936 ns in all, the packer's channel select through five buf_1 in series into `frame_data` (-3.279 ns with the stock tree in `signoff_base_2`) | `signoff_base_3` |
-| Setup margin kept for the kit update | 0.40 ns (plan; 0.25 ns before the update's cost was measured) | not met (-0.496 ns); the update cost 0.369 ns on the crossbar to the frame register and 0.284 ns on the packer loop, measured on the `signoff_base_2` database | `signoff_base_3`, `kit_cost_1` |
-| Hold at fast | slack >= 0 | +0.062 ns, 447 delay cells | `signoff_base_3` |
-| Registers at ports within the clock mean | 0.5 ns with macros (0.35 ns at the tree stage) | 0.221 ns at slow, 0.094 ns at fast (1.304 ns with the stock tree); 0.125 ns at the tree stage | `signoff_base_3`, `cts_base_17` |
-| Clock-pin slew at typical | 150 ps (130 ps at the tree stage) | 99.6 ps, none over (2,112 ps with the stock tree) | `signoff_base_3` |
-| Clock skew over the `clk` registers | 0.30 ns at the tree stage (plan) | 0.246 ns at slow at the tree stage; 0.442 ns at slow on the routed database (project's report), 0.471 ns by sign-off | `cts_base_17`, `signoff_base_3` |
-| SRAM clock lead over the corridor registers | 1.0 ns at slow (plan) | 0.91 to 1.04 ns at slow, 0.38 to 0.45 ns at fast | `signoff_base_3` |
-| Clock leaf wires | none over 300 um (plan) | 5 leaf nets over 300 um, the longest 548 um to one register | `signoff_base_3` |
-| Slew, capacitance and fanout, port buffers | Liberty's limits | pass at every corner; worst capacitance 33.3 fF of 64 on an SRAM output | `signoff_base_3` |
-| Static IR drop | 2% per rail | not judged in `signoff_base_3` (the workload failed on the netlist); 0.84% on VDD, 0.54% on VSS in `signoff_base_2`, each TopMetal1 strap fed only at its two ends | `signoff_base_2` |
-| Power at the workload | (estimate 60 to 75 mW) | not judged in `signoff_base_3`; 78.9 mW at typical, 35.3 mW of it in the clock, with the stock tree | `signoff_base_2` |
-| DRC (kit deck, no waiver), LVS, routing on Metal1 to Metal5, antennas | clean | DRC 0 violations, LVS, routing and antennas pass | `signoff_base_3` |
-| Equivalence, netlist against RTL, gate simulation, crossings | pass | fail on the ten unclocked registers (passed in `signoff_base_2`) | `signoff_base_3` |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 8.316 ns, slack >= 0 | -1.330 ns on 47 endpoints, 15.02 ns in all: 32 on the ring counter's carry chain (worst), 14 in channel 6's buffer controller (-0.24 ns), 2 in channel 5's occupancy (-0.12 ns) | `signoff_base_4` |
+| Setup margin kept for the kit update | 0.40 ns (plan; 0.25 ns before the update's cost was measured) | not met; the update cost 0.369 ns on the crossbar to the frame register and 0.284 ns on the packer loop, measured on the `signoff_base_2` database | `signoff_base_4`, `kit_cost_1` |
+| Hold at fast | slack >= 0 | +0.060 ns, 482 delay cells | `signoff_base_4` |
+| Registers at ports within the clock mean | 0.5 ns with macros (0.35 ns at the tree stage) | 0.325 ns at slow, 0.154 ns at typical, 0.075 ns at fast; 0.125 ns at the tree stage | `signoff_base_4`, `cts_base_17` |
+| Clock-pin slew at typical | 150 ps (130 ps at the tree stage) | 106.4 ps, none over | `signoff_base_4` |
+| Clock skew over the `clk` registers | 0.30 ns at the tree stage (plan) | 0.246 ns at slow at the tree stage; 0.560 ns at slow on the routed database (project's report) | `cts_base_17`, `signoff_base_4` |
+| SRAM clock lead over the corridor registers | 1.0 ns at slow (plan) | 0.89 to 1.04 ns at slow, 0.38 to 0.45 ns at fast | `signoff_base_4` |
+| Clock leaf wires | none over 300 um (plan) | 4 leaf nets over 300 um, the longest 348 um to two registers | `signoff_base_4` |
+| Slew, capacitance and fanout, port buffers | Liberty's limits | pass at every corner | `signoff_base_4` |
+| Static IR drop | 2% per rail | 0.713% on VDD (8.6 mV), 0.447% on VSS, each TopMetal1 strap fed only at its two ends | `signoff_base_4` |
+| Power at the workload | (estimate 60 to 75 mW) | 65.95 mW at typical on the workload run, 24.5 mW of it in the clock | `signoff_base_4` |
+| DRC (kit deck, no waiver), LVS, routing on Metal1 to Metal5, antennas | clean | DRC 0 violations; LVS, routing and antennas pass | `signoff_base_4` |
+| Equivalence, netlist against RTL, gate simulation, crossings | pass | pass | `signoff_base_4` |
 | Die area | at most 3,560,000 um2 | 3,558,334 um2 (2,301.60 x 1,546.02 um) | `make check-floorplan` |
 | Drain with backlog | 20 halfwords per crossing | 20.000 | bench `test=workload` |
 | Lost hits below watermark | 0 | 0 | bench `test=workload` |
@@ -51,9 +49,13 @@ parasitics at slow; those rows say so.
 | Size | about 29,000 cells (locked plan: 58,000) | 52,047 logic cells at depth 7 (80% over the specification's estimate, see the plan) | synthesis of 7a81830 |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | CI |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | CI |
-| Own checks (scan shift, four-state run, layout, floorplan) | pass | scan trace, netlist four-state run and the layout check's chain test fail on the ten unclocked registers; the others pass; `own-cases` caught seven of eight bad inputs (the scan-enable case stopped at the same trace) | `signoff_base_3` |
-| Hand-off views read back (abstract pins, models against flat timing) | pass | LEF pass; model arcs within 1 ps of flat timing except the two reset recovery arcs at slow, 1.2 ps (tolerance now 2 ps) | `signoff_base_3` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | `signoff_base_3` |
+| Own checks (scan shift, four-state run, layout, floorplan) | pass | all pass on the final database and GDS, and each fails on its bad input | `signoff_base_4` |
+| Hand-off views read back (abstract pins, models against flat timing) | pass | LEF pins on their edges; model arcs within 2 ps (setup, hold) and 5 ps (outputs) of flat timing at every corner; each bad input caught | `signoff_base_4` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on setup alone | `signoff_base_4` |
+
+The kit-update level (`waterfall_tdm_eco`) has not been signed off and has no
+database from a release run. Its trials on the `signoff_base_3` database are
+in `runs/update_trial_1.rst`.
 
 ## Open
 
@@ -62,39 +64,46 @@ bench with its reference model, mutants and coverage in CI, the flow from
 synthesis to GDS with our floorplan, pin, grid and scan hooks, a clock
 structure of our own (trunk, taps per region, gate copies, the register ring
 at its site, pads after the tree) whose routed result closes hold, the port
-register offset, the clock-pin slew and capacitance at sign-off, its review
-(`doc/design_review.rst`, C1 to C5), a timing ECO on the routed database
-against sign-off's own parasitics, the whole `signoff` run with the own
-checks from `make signoff`, the hand-off views with their read-back check,
+register offset, the clock-pin slew and every electrical limit at sign-off,
+its review (`doc/design_review.rst`, C1 to C5, with C6 and C7 found by sign-off), a timing ECO on the routed
+database against sign-off's own parasitics, the whole `signoff` run with the
+own checks from `make signoff`, the hand-off views with their read-back check,
 the integration notes (`doc/integration.rst`), and early sign-off of the
 placed database in CI.
 
 Open:
 
-- The release run of commit aebc8c9, with the fixes for both causes that
-  failed `signoff_base_3` (gates legalized before the tree and every clock pin
-  checked; no buf_1 in repair; the ECO's changed nets timed on sign-off's
-  maximum RC), had not finished when this commit landed.
-- Five clock leaf nets over 300 um, and the review's C1: a gate copy shares
+- Setup at slow (`signoff_base_4`, -1.330 ns): the ring counter's carry chain,
+  whose bits lay 300 um apart in their ring-site column and whose gates the
+  placer left apart from them (packing the bits together alone did not help,
+  `route_trial_5`), channel 6's buffer controller, whose
+  staging FIFO lies in the south of the west strip and its occupancy logic in
+  the corridor (-0.24 ns), and channel 5's occupancy (-0.12 ns). The margin
+  of 0.40 ns for the kit update is not met.
+- Four clock leaf nets over 300 um, and the review's C1: a gate copy shares
   its gate's enable net, which costs enables up to 0.43 ns under the kit
   update.
 - The kit-update ECO level (`waterfall_tdm_eco`) is not signed off and has
-  no database from a release run yet. `eco/kit_update.py` derives the updated
+  no database from a release run. `eco/kit_update.py` derives the updated
   kit by script from the installed one (Liberty and cell LEF without the five
   withdrawn cells, found by rule; layer RC and sign-off's extraction rules
   with Metal2 to Metal5 capacitance times 1.12; `MIN_BUF_CELL_AND_PORTS` moved
   to sg13g2_buf_2), `eco/withdrawn_check.py` counts withdrawn instances in a
   database or netlist, and `make -f eco/kit.mk kit-cases` shows both failing
-  on their bad inputs. The ECO stage (`eco/update.tcl`) and
-  `signoff/waterfall_tdm_eco.toml` (updated corners, LEF and a `[frozen]`
-  table against the release) are written, and `make signoff` now runs this
-  level and its views after the release. A trial of the stage on the final
-  database of `signoff_base_3` swapped 13,103 withdrawn buffers and
-  inverters, took out 447 delay cells, put in 423 hold buffers and read
-  -0.198 ns of setup after repair; its detailed route had not finished when
-  this commit landed.
-- `runs/signoff.csv` has no row yet; the release run of aebc8c9 runs with
-  `--record`.
+  on their bad inputs. The ECO has two stages: `eco/update.tcl` swaps,
+  removes and repairs on the release's parasitics and routes the changed
+  nets, and `eco/update_timing.tcl` repairs the routed result on sign-off's
+  own parasitics of it. `signoff/waterfall_tdm_eco.toml` gives the updated
+  corners, LEF, the withdrawn cells' own Liberty for the frozen comparison,
+  and a `[frozen]` table against the release. `make signoff` runs the level
+  and its views after the release. The trials on the `signoff_base_3`
+  database (`runs/update_trial_1.rst`) routed clean and left no withdrawn
+  cell, but setup ended at -0.838 ns after the timing stage (nominal rules),
+  since the first stage's setup repair strings buffers that legalization
+  pulls apart. Both stages were started on the `signoff_base_4` database with
+  the scripts of this commit when it landed.
+- `runs/signoff.csv`: the release run of aebc8c9 ran with `--record`; the
+  row is not committed, since setup still misses.
 - The kit's TM2.bR deck check is shielded and misses a plain violation, so
   `make layout-check` measures the rule itself.
 
