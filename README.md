@@ -101,7 +101,7 @@ Open:
   cell, but setup ended at -0.838 ns after the timing stage (nominal rules),
   since the first stage's setup repair strings buffers that legalization
   pulls apart. Both stages were started on the `signoff_base_4` database with
-  the scripts of this commit when it landed.
+  the scripts of this commit and had not finished when it landed.
 - `runs/signoff.csv`: the release run of aebc8c9 ran with `--record`; the
   row is not committed, since setup still misses.
 - The kit's TM2.bR deck check is shielded and misses a plain violation, so
