@@ -22,7 +22,11 @@ read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
 read_db $::env(UPDATE_BASE)/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/waterfall_tdm.sdc
+source eco/update_common.tcl
 source $kit/setRC.tcl
+# Nets that repair changes are estimated as sign-off reads them, at maximum RC
+# at slow and minimum RC at fast (the release's timing ECO does the same)
+scale_rc_for_signoff $kit/setRC.tcl
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source flow/fastroute.tcl
@@ -30,26 +34,6 @@ set_dont_use [concat {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 set block [ord::get_db_block]
 
-# Pin shapes of each net, to find the nets that the update touches
-proc net_signature {net} {
-  set items {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend items "[[$iterm getInst] getName] [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend items [$bterm getName]
-  }
-  lsort $items
-}
-proc signal_nets {block} {
-  set found [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set found [$net getName] [net_signature $net]
-  }
-  return $found
-}
 proc census {block cells} {
   set count [dict create]
   foreach cell $cells {

@@ -28,41 +28,12 @@ set ::env(MAX_ROUTING_LAYER) Metal5
 source flow/fastroute.tcl
 set_dont_use [concat {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2} $withdrawn]
 
-# Layer values of the updated kit, scaled per corner as sign-off reads them:
-# maximum RC (capacitance times 1.12) at slow, minimum RC (times 0.88) at fast
+# Layer values of the updated kit, scaled per corner as sign-off reads them
+source eco/update_common.tcl
 source $kit/setRC.tcl
-set rc_file [open $kit/setRC.tcl]
-foreach line [split [read $rc_file] \n] {
-  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
-    set_layer_rc -corner slow -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.12}]
-    set_layer_rc -corner fast -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 0.88}]
-  } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
-    set_wire_rc -$kind -corner slow -resistance $resistance -capacitance [expr {$capacitance * 1.12}]
-    set_wire_rc -$kind -corner fast -resistance $resistance -capacitance [expr {$capacitance * 0.88}]
-  }
-}
-close $rc_file
+scale_rc_for_signoff $kit/setRC.tcl
 
 set block [ord::get_db_block]
-proc net_signature {net} {
-  set items {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend items "[[$iterm getInst] getName] [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend items [$bterm getName]
-  }
-  lsort $items
-}
-proc signal_nets {block} {
-  set found [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set found [$net getName] [net_signature $net]
-  }
-  return $found
-}
 
 remove_fillers
 set masters [dict create]

@@ -1,0 +1,47 @@
+# Procedures that both stages of the kit update share (eco/update.tcl and
+# eco/update_timing.tcl)
+
+# Pin shapes of each net, to find the nets that a stage touches
+proc net_signature {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend items "[[$iterm getInst] getName] [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend items [$bterm getName]
+  }
+  lsort $items
+}
+proc signal_nets {block} {
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set found [$net getName] [net_signature $net]
+  }
+  return $found
+}
+
+# Layer and wire values of a setRC file, scaled per corner as sign-off reads
+# them: maximum RC (capacitance times 1.12) at slow, minimum RC (times 0.88) at
+# fast. Nets that repair changes are estimated with these values, and the
+# unchanged ones keep sign-off's SPEF.
+proc scale_rc_for_signoff {setrc} {
+  set rc_file [open $setrc]
+  set scaled 0
+  foreach line [split [read $rc_file] \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      set_layer_rc -corner slow -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.12}]
+      set_layer_rc -corner fast -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 0.88}]
+      incr scaled
+    } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+      set_wire_rc -$kind -corner slow -resistance $resistance -capacitance [expr {$capacitance * 1.12}]
+      set_wire_rc -$kind -corner fast -resistance $resistance -capacitance [expr {$capacitance * 0.88}]
+      incr scaled
+    }
+  }
+  close $rc_file
+  if {!$scaled} {
+    utl::error FLW 733 "$setrc: no layer or wire values to scale"
+  }
+}
