@@ -49,10 +49,7 @@ proc census {block cells} {
 }
 
 remove_fillers
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [instance_masters $block]
 set before [signal_nets $block]
 utl::info FLW 710 "withdrawn cells in the release: [census $block $withdrawn]"
 
@@ -116,27 +113,8 @@ puts [format "Update repaired: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS
 # went from +1.611 ns in the release to -2.217 ns. Locked neighbours can push a
 # hold buffer far from where repair put it (294 um once, with 7,266 of them), so
 # the timing stage that follows repairs again on the routed result.
-set movable [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    dict set movable $name 1
-  }
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $movable [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-utl::info FLW 714 "[dict size $movable] new or resized cells legalized"
+set movable [legalize_changed $block $masters]
+utl::info FLW 714 "$movable new or resized cells legalized"
 
 # Rip up every net whose pins changed, or every signal net, then route them again
 # On a database with 4,615 delay cells to remove and 7,266 hold buffers to add,
@@ -162,17 +140,8 @@ if {$reroute_all} {
 } else {
   global_route -end_incremental -allow_congestion
 }
-set_thread_count $::env(UPDATE_ROUTE_THREADS)
-set route_args [list -output_drc $::env(UPDATE_RESULTS)/update_route_drc.rpt -or_seed 7 -verbose 1]
-detailed_route {*}$route_args
-
 # Antennas on the rerouted nets
-for {set round 0} {$round < 3} {incr round} {
-  if {![check_antennas]} break
-  repair_antennas
-  detailed_route {*}$route_args
-}
-if {[check_antennas]} {
+if {[route_with_antennas $::env(UPDATE_RESULTS)/update_route_drc.rpt $::env(UPDATE_ROUTE_THREADS)]} {
   utl::warn FLW 716 "antenna violations remain after the update"
 }
 

@@ -45,3 +45,48 @@ proc scale_rc_for_signoff {setrc} {
     utl::error FLW 733 "$setrc: no layer or wire values to scale"
   }
 }
+
+# Masters of every instance, to find the new and resized ones later
+proc instance_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalization in which only new and resized cells move: the others are LOCKED
+# around detailed_placement and PLACED again after it. Returns the count moved.
+proc legalize_changed {block masters} {
+  set movable 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      incr movable
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return $movable
+}
+
+# Detailed routing, then up to three rounds of antenna repair; returns 1 when
+# antenna violations remain
+proc route_with_antennas {drc_report threads} {
+  set_thread_count $threads
+  set route_args [list -output_drc $drc_report -or_seed 7 -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3} {incr round} {
+    if {![check_antennas]} break
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas
+}

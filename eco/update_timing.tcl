@@ -36,10 +36,7 @@ scale_rc_for_signoff $kit/setRC.tcl
 set block [ord::get_db_block]
 
 remove_fillers
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [instance_masters $block]
 set before [signal_nets $block]
 
 # Unchanged nets keep sign-off's SPEF; the nets that repair changes are estimated
@@ -60,22 +57,7 @@ puts [format "Update timing repaired: slow setup WNS %.3f ns TNS %.3f ns, fast h
   [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
 
 # Only new and resized cells move in legalization
-set movable 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    incr movable
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
+set movable [legalize_changed $block $masters]
 utl::info FLW 730 "$movable new or resized cells legalized"
 
 # Nets whose pins changed, and nets left without a complete route, are routed again
@@ -93,15 +75,7 @@ dict for {name signature} $after {
 }
 utl::info FLW 731 "$ripped nets to route again"
 global_route -end_incremental -allow_congestion
-set_thread_count $::env(UPDATE_ROUTE_THREADS)
-set route_args [list -output_drc $::env(UPDATE_RESULTS)/update_timing_route_drc.rpt -or_seed 7 -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3} {incr round} {
-  if {![check_antennas]} break
-  repair_antennas
-  detailed_route {*}$route_args
-}
-if {[check_antennas]} {
+if {[route_with_antennas $::env(UPDATE_RESULTS)/update_timing_route_drc.rpt $::env(UPDATE_ROUTE_THREADS)]} {
   utl::warn FLW 732 "antenna violations remain after the update's timing ECO"
 }
 
