@@ -98,10 +98,11 @@ Open:
   and a `[frozen]` table against the release. `make signoff` runs the level
   and its views after the release. The trials on the `signoff_base_3`
   database (`runs/update_trial_1.rst`) routed clean and left no withdrawn
-  cell, but setup ended at -0.838 ns after the timing stage (nominal rules),
-  since the first stage's setup repair strings buffers that legalization
-  pulls apart. Both stages were started on the `signoff_base_4` database with
-  the scripts of this commit and had not finished when it landed.
+  cell, but setup ended at -0.838 ns after the timing stage (nominal rules):
+  the routed result did not keep what the first stage's repair had judged on
+  estimates (unchanged cells moved in one trial, new buffers were pulled apart
+  in the other). Both stages were started on the `signoff_base_4` database
+  with the scripts of 386051f and had not finished when this commit landed.
 - `runs/signoff.csv`: the release run of aebc8c9 ran with `--record`; the
   row is not committed, since setup still misses.
 - The kit's TM2.bR deck check is shielded and misses a plain violation, so
