@@ -8,6 +8,7 @@
 # gets a buffer of its own at its clock pins, fed from its corridor's trunk node.
 # clock_balance.tcl pads the taps and the SRAM buffers after the tree is built.
 source [file join $::env(WATERFALL_FLOW_DIR) scan_trace.tcl]
+source [file join $::env(WATERFALL_FLOW_DIR) ring_cells.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -135,7 +136,7 @@ set ring_x1 -1e9
 set ring_y 0.0
 set ring_count 0
 foreach inst [$block getInsts] {
-  if {![regexp {^u_ring_(cdc|regs)\.} [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+  if {![ring_site_cell [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
   lassign [$inst getLocation] x y
   set ring_x0 [expr {min($ring_x0, $x / double($dbu))}]
   set ring_x1 [expr {max($ring_x1, $x / double($dbu))}]
@@ -153,7 +154,7 @@ proc nearest_tap {taps inst sram_x0 sram_x1} {
   lassign [$inst getLocation] x y
   set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
-  if {[regexp {^u_ring_(cdc|regs)\.} [$inst getName]]} {
+  if {[ring_site_cell [$inst getName]]} {
     set zone ring
   } elseif {$x < $sram_x0 - 15.0} {
     set zone west

@@ -7,6 +7,7 @@
 # place the rest of the design again with the ring held fixed.
 # OpenROAD's placer has fences, but on this floorplan it counted the SRAMs into
 # the fence's fixed area and diverged.
+source [file join $::env(WATERFALL_FLOW_DIR) ring_cells.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -22,7 +23,7 @@ set halo 15.0
 set cells {}
 set total_width 0.0
 foreach inst [$block getInsts] {
-  if {![regexp {^u_ring_(cdc|regs)\.} [$inst getName]]} continue
+  if {![ring_site_cell [$inst getName]]} continue
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   lappend cells [list $inst 0 0 $width]
   set total_width [expr {$total_width + $width}]
