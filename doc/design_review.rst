@@ -213,16 +213,19 @@ capacitance raised by 12% where the kit update matters.
      - ``signoff_base_4``: all 9,395 clock pins driven at each step, and
        equivalence, gate simulation, crossings and the scan trace pass
    * - C7
-     - Found by sign-off, not by the review. The ring site packs only the
-       ring's registers, ordered in each clock group by their x in the
-       first placement: the bits of one 16-bit ring counter lay at both
-       ends of a column, 300 um apart, the counter's logic was placed
-       apart from them, and the carry chain missed setup by 1.330 ns at
-       sign-off (``signoff_base_4``).
+     - Found by sign-off, not by the review. The ring site packed every
+       register of the ring modules, the core's 17 event counters of 12
+       bits among them, but not their logic, which flat synthesis names
+       apart: the gates of one counter's carry chain lay in the site's gaps
+       up to 200 um from its registers and from each other, on drive-1
+       cells, and the chain missed setup by 1.330 ns at sign-off
+       (``signoff_base_4``).
      - serious
-     - Not fixed. Packing the bits in the order of their names put them
-       in neighbouring rows but left the carry chain's gates far from them
-       (34 to 130 fF on drive-1 cells) and the path at -1.482 ns at the
-       tree stage (``route_trial_5``), so that change was taken back. The
-       counter's logic has to be placed with its registers.
-     - open
+     - Packing the bits in the order of their names put them in
+       neighbouring rows but left the gates far from them and the path at
+       -1.482 ns at the tree stage (``route_trial_5``), so that change was
+       taken back. The counters count in the core clock and feed only the
+       snapshot, so they now stay out of the site and the ring taps
+       (``flow/ring_cells.tcl``, commit 979da9c), and the placer keeps
+       them with their gates.
+     - open until a routed run of 979da9c

@@ -268,9 +268,13 @@ west strip, four bands        8      input registers, zero suppression, west sta
 north corridor, two halves    4      buffer controllers of channels 0 to 3
 south corridor, two halves    4      buffer controllers of channels 4 to 7
 east region, four bands       8      windows, skid FIFOs, packer, crossbar, frame
-                                     register
+                                     register, the core's event counters
 ring site, two halves         4      ``clk`` side of the register ring
 ============================= ====== ==================================================
+
+The core's event counters belong to the ring's crossing module but count in the
+core clock and feed only its snapshot register, so they are left to the placer
+with their logic and take the nearest core tap (``flow/ring_cells.tcl``).
 
 Each region has one tap for its free registers and one for its clock gates, so
 the gated branches are balanced against the free ones at the tap. A register
@@ -305,7 +309,8 @@ capture it.
 
 The register ring (``ring_regs`` and ``ring_cdc``, about 1,740 cells and
 90,000 um2) is kept at its site at the south end of the east region, beside
-the ring pins. Its registers talk to the rest of the die only through slow or
+the ring pins, all but the core's event counters in ``ring_cdc`` (see the
+taps above). Its registers talk to the rest of the die only through slow or
 static nets, so the placer would otherwise spread them after their loads, and
 the seven ring-side gated clocks would then span the whole die (their leaf
 nets reached 1.1 mm, with 2.1 ns of slew). ``flow/ring_site.tcl`` takes the

@@ -4,14 +4,16 @@ Ring registers packed in the order of their names (route_trial_5)
 Commit 6ee43fe changed ``flow/ring_site.tcl`` so that within each clock group
 the ring registers follow their names instead of their x in the first
 placement, after the release run ``signoff_base_4`` had found the bits of one
-16-bit ring counter at both ends of a ring-site column, 300 um apart, and its
-carry chain missing setup by 1.330 ns. ``make flow-grt`` ran from a clean
+12-bit event counter (``u_ring_cdc.counts``, 17 counters of 12 bits) at both
+ends of a ring-site column, 300 um apart, and the counters' carry chains
+missing setup by 1.330 ns. ``make flow-grt`` ran from a clean
 checkout of 6ee43fe.
 
 Result:
 
-- The bits now sit in neighbouring rows (``counts[16]`` to ``counts[31]`` at
-  y = 192.8 to 249.5 um, one column).
+- The bits now sit in neighbouring rows (``counts[16]`` to ``counts[31]``,
+  bits of the second and third counters, at y = 192.8 to 249.5 um, one
+  column).
 - After the tree and its repair, 63 endpoints missed setup with placement
   parasitics, the worst again on the ring counter, ``counts[24]`` to
   ``counts[29]``, -1.482 ns (the release run read -0.44 ns there, on

@@ -89,8 +89,9 @@ The worst path::
 
   u_ring_cdc.counts[169] -> u_ring_cdc.counts[173], -1.330 ns at slow
 
-The ring counter's carry chain crosses its ring-site column: the bits of one
-16-bit counter lay at both ends of a column, 300 um apart (counts[144] to
+The event counters' carry chains cross their ring-site column
+(``u_ring_cdc.counts`` holds 17 counters of 12 bits): the bits of one
+counter lay at both ends of a column, 300 um apart (counts[144] to
 counts[150] at y = 19 to 49 um, counts[151] to counts[155] at y = 321 to
 355 um in the base database), since ``flow/ring_site.tcl`` ordered a clock
 group's registers by their x in the first placement. The ECO read the carry
@@ -99,6 +100,24 @@ routed result lost it again. Packing the bits in the order of their names
 (6ee43fe) did not mend it: the counter's gates stayed apart from the
 registers and the path read -1.482 ns at the tree stage, so that change was
 taken back (``route_trial_5``).
+
+The worst path was read again on the final database with sign-off's slow
+SPEF and the mission-mode constraints (slack -1.330 ns): its counter's bits
+(counts[168] to counts[179]) lay within 35 by 65 um, at x = 1,967 to
+2,002 um and y = 19 to 84 um, but the 18 gates of the chain from
+counts[169] to counts[173] lay at x = 1,966 to 2,154 um and y = 19 to
+216 um, hopping up to 150 um between neighbours, in the gaps between the
+site's packed registers. The chain took 7.94 ns (4.842 to 12.782 ns), 0.3 to
+0.6 ns a gate on nand2_1, nor2_1 and inv_1. The counters count in the core
+clock and feed only the snapshot and themselves, so commit 979da9c leaves
+them out of the site and the ring taps, and the placer keeps them with their
+gates.
+
+Channel 6's worst path (-0.241 ns, ``occupancy[6]`` to ``fifo_count[4]``)
+leaves the occupancy register in the corridor at x = 1,711 um, goes through
+the east region to x = 2,051 um and then through three buf_8 repeaters across
+the die to the staging FIFO's counter at x = 150 to 220 um; 2.25 ns of it is
+spent before the west strip.
 
 The packer's channel select into ``frame_data``, the worst path of
 ``signoff_base_3`` (-0.496 ns through five buf_1 in series), no longer
