@@ -85,7 +85,11 @@ proc route_with_antennas {drc_report threads} {
   detailed_route {*}$route_args
   for {set round 0} {$round < 3} {incr round} {
     if {![check_antennas]} break
-    repair_antennas
+    # The incremental global route before it may end congested, and a repair
+    # without -allow_congestion then marks every guide congested, which the
+    # router refuses (DRT-0352 on the signoff_base_4 database, after a first
+    # detailed route with no violation)
+    repair_antennas -allow_congestion
     detailed_route {*}$route_args
   }
   check_antennas

@@ -37,3 +37,4 @@ route_base_4,global route of the release run of aebc8c9 (detailed route 0 violat
 signoff_base_4,sign-off of the release run of aebc8c9 (setup alone fails; ring counter),-1.330,-15.02,0.060,0,0,1252840,56.7,74410,482,0,4408,signoff_base_4.rst
 update_trial_1,kit update trial on the signoff_base_3 database (every net routed again),-2.217,-40.0,-0.035,,0,,,,0,0,0,update_trial_1.rst
 route_trial_5,ring registers packed in name order (taken back),-1.482,,0.050,5,,,,,,,,route_trial_5.rst
+route_trial_6,event counters left to the placer (release run of 979da9c stopped at global route),-0.733,,0.050,53,,,,,,,,route_trial_6.rst
