@@ -221,11 +221,27 @@ capacitance raised by 12% where the kit update matters.
        cells, and the chain missed setup by 1.330 ns at sign-off
        (``signoff_base_4``).
      - serious
-     - Packing the bits in the order of their names put them in
-       neighbouring rows but left the gates far from them and the path at
-       -1.482 ns at the tree stage (``route_trial_5``), so that change was
-       taken back. The counters count in the core clock and feed only the
-       snapshot, so they now stay out of the site and the ring taps
-       (``flow/ring_cells.tcl``, commit 979da9c), and the placer keeps
-       them with their gates.
-     - open until a routed run of 979da9c
+     - Three placements of the counters were tried, each judged at the
+       tree stage or global route. Bits in the order of their names
+       (``route_trial_5``): gates still apart, -1.482 ns, overflow 5.
+       Counters left to the placer (``route_trial_6``): gates still apart,
+       -0.733 ns, and global routing overflowed by 53 over the site.
+       Counters packed with their own logic (``route_trial_7``): the gates
+       were spread over several site columns and the chains read up to
+       -1.22 ns. The counters stay in the site as in ``signoff_base_4``;
+       the channel flags that fed them no longer crowd the site's corner
+       (C8), which the release run of fb472b5 tests.
+     - open
+   * - C8
+     - Found by sign-off, not by the review. Each channel's truncation,
+       loss and over-watermark flags were placed beside their loads at the
+       east end (20 of 24 east of x = 1,700 um in ``signoff_base_4``), and
+       pulled the channel's admission logic and part of its occupancy
+       register after them, so that channel 6's admission paths crossed
+       the die up to three times (-0.24 ns at sign-off, -1.42 ns at the
+       tree stage of ``route_trial_7``).
+     - serious
+     - ``flow/channel_flags.tcl`` holds each flag beside its channel's
+       FIFO count register while the design is placed again around the
+       ring (commit fb472b5), so only the flag's output crosses the die.
+     - open until a routed run of fb472b5

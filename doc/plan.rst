@@ -268,13 +268,9 @@ west strip, four bands        8      input registers, zero suppression, west sta
 north corridor, two halves    4      buffer controllers of channels 0 to 3
 south corridor, two halves    4      buffer controllers of channels 4 to 7
 east region, four bands       8      windows, skid FIFOs, packer, crossbar, frame
-                                     register, the core's event counters
+                                     register
 ring site, two halves         4      ``clk`` side of the register ring
 ============================= ====== ==================================================
-
-The core's event counters belong to the ring's crossing module but count in the
-core clock and feed only its snapshot register, so they are left to the placer
-with their logic and take the nearest core tap (``flow/ring_cells.tcl``).
 
 Each region has one tap for its free registers and one for its clock gates, so
 the gated branches are balanced against the free ones at the tap. A register
@@ -309,8 +305,7 @@ capture it.
 
 The register ring (``ring_regs`` and ``ring_cdc``, about 1,740 cells and
 90,000 um2) is kept at its site at the south end of the east region, beside
-the ring pins, all but the core's event counters in ``ring_cdc`` (see the
-taps above). Its registers talk to the rest of the die only through slow or
+the ring pins. Its registers talk to the rest of the die only through slow or
 static nets, so the placer would otherwise spread them after their loads, and
 the seven ring-side gated clocks would then span the whole die (their leaf
 nets reached 1.1 mm, with 2.1 ns of slew). ``flow/ring_site.tcl`` takes the
@@ -323,6 +318,13 @@ but the placer counted the SRAMs into the fence's fixed area and diverged. The
 band below the east SRAM column was tried as the site too, but every net
 between the ring and the rest of the die left the band at its east end, since
 the macro above blocks Metal2 to Metal4, and global routing overflowed there.
+
+Each channel's truncation, loss and over-watermark flags are registered beside
+the channel's admission logic and sent from there: ``flow/channel_flags.tcl``
+holds each flag beside its channel's FIFO count register while the design is
+placed again around the ring. Left free, the flags sat beside their loads (the
+event counters in the ring site and the frame scheduler's throttle) and pulled
+the admission logic east after them (review C8).
 
 There are 8 scan chains. Chains 0 to 6 hold the ``clk`` flops and chain 7
 the ``ring_clk`` flops, so no chain mixes clocks and no lockup latch is

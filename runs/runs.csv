@@ -38,3 +38,4 @@ signoff_base_4,sign-off of the release run of aebc8c9 (setup alone fails; ring c
 update_trial_1,kit update trial on the signoff_base_3 database (every net routed again),-2.217,-40.0,-0.035,,0,,,,0,0,0,update_trial_1.rst
 route_trial_5,ring registers packed in name order (taken back),-1.482,,0.050,5,,,,,,,,route_trial_5.rst
 route_trial_6,event counters left to the placer (release run of 979da9c stopped at global route),-0.733,,0.050,53,,,,,,,,route_trial_6.rst
+route_trial_7,counter snapshot bit by bit (A) and counters packed with their logic (B); tree stage,-1.420,,0.050,,,,,,,,,route_trial_7.rst

@@ -108,16 +108,18 @@ SPEF and the mission-mode constraints (slack -1.330 ns): its counter's bits
 counts[169] to counts[173] lay at x = 1,966 to 2,154 um and y = 19 to
 216 um, hopping up to 150 um between neighbours, in the gaps between the
 site's packed registers. The chain took 7.94 ns (4.842 to 12.782 ns), 0.3 to
-0.6 ns a gate on nand2_1, nor2_1 and inv_1. The counters count in the core
-clock and feed only the snapshot and themselves, so commit 979da9c leaves
-them out of the site and the ring taps, and the placer keeps them with their
-gates.
+0.6 ns a gate on nand2_1, nor2_1 and inv_1. The placements of the counters
+tried after this run are in ``route_trial_6`` and ``route_trial_7`` and in
+the design review (C7).
 
 Channel 6's worst path (-0.241 ns, ``occupancy[6]`` to ``fifo_count[4]``)
 leaves the occupancy register in the corridor at x = 1,711 um, goes through
 the east region to x = 2,051 um and then through three buf_8 repeaters across
 the die to the staging FIFO's counter at x = 150 to 220 um; 2.25 ns of it is
-spent before the west strip.
+spent before the west strip. Channel 6's truncation and loss flags lay at
+x = 1,789 and 1,813 um beside the ring site, and 5 of its 11 occupancy bits
+east of x = 1,700 um with them, while its FIFO count and pointers lay west of
+x = 600 um; 20 of the 24 channel flags lay east of x = 1,700 um (review C8).
 
 The packer's channel select into ``frame_data``, the worst path of
 ``signoff_base_3`` (-0.496 ns through five buf_1 in series), no longer
