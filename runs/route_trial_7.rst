@@ -45,10 +45,11 @@ feeds, with the counters, the snapshot and the mirror in bit order.
 Channel 6's admission paths
 ---------------------------
 
-In trial B channel 6's occupancy register lay in the west strip (x = 220 um),
-while part of its admission logic lay at x = 1,768 to 1,808 um beside the
-ring site: the worst path went from the occupancy register east, back west
-through the admission logic, and east again to the occupancy register. In
+In trial B channel 6's occupancy register was split: 3 of its 11 bits lay in
+the west strip (from x = 220 um) and 8 east of x = 1,700 um, and part of its
+admission logic at x = 1,768 to 1,808 um beside the ring site. The worst path
+went from ``occupancy[2]`` in the west to the east, back west through the
+admission logic, and east again to ``occupancy[8]``. In
 both trials and in ``signoff_base_4``, the channels' truncation, loss and
 over-watermark flags lay at the east end beside the counters and the frame
 scheduler (design review C8). This is the cause that commit fb472b5 works
