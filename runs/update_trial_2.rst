@@ -44,8 +44,9 @@ End, nominal extraction of the updated rules           setup -7.622 ns (TNS
 
 The worst paths at the end were the event counters' carry chains in the ring
 site: ``counts[37]``'s output net carried 562 fF (1.77 ns of slew) and the
-chain's nand2_1 and o21ai_1 cells drove 180 to 226 fF, where the release's
-own routing of the same nets was short. Only the nets that the update had
+chain's nand2_1 and o21ai_1 cells drove 180 to 226 fF. On the release's own
+routing, read with its sign-off SPEF at slow, the same output net carried
+107 fF and the nand2_1 that drove 226 fF after the update drove 4 fF. Only the nets that the update had
 changed were routed again, through the congested global routes of the site.
 Channel 6's occupancy followed at -2.04 ns.
 
