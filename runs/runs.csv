@@ -40,3 +40,4 @@ route_trial_5,ring registers packed in name order (taken back),-1.482,,0.050,5,,
 route_trial_6,event counters left to the placer (release run of 979da9c stopped at global route),-0.733,,0.050,53,,,,,,,,route_trial_6.rst
 route_trial_7,counter snapshot bit by bit (A) and counters packed with their logic (B); tree stage,-1.420,,0.050,,,,,,,,,route_trial_7.rst
 update_trial_2,kit update stage one on the signoff_base_4 database (changed nets routed again; stage two stopped),-7.622,-270.8,-0.001,,0,,,,0,0,0,update_trial_2.rst
+route_trial_8,channel flags with counters out of the site (A; tree stage) and with the site at 40% (B; global route overflow),0.340,,0.050,16,,,,,,,,route_trial_8.rst
