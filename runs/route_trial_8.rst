@@ -39,6 +39,10 @@ instead of 55% (rows until the ring fills 35% of them).
   the release run of fb472b5.
 
 The site at 40% gives the counters room at the tree stage but overflows
-Metal5 at its south end, where the release run of fb472b5 and
-``route_trial_6`` also had their routing trouble. The cause of that hot spot
-has not been found yet.
+Metal5 at its south end. The same area held the worst counter chain of the
+release run of fb472b5 (gates at x = 1,889 to 2,183 um, y = 45 to 155 um,
+up to 300 um apart) and ``route_trial_6``'s overflow. The cause of that hot
+spot has not been found yet. In the release run of fb472b5 the bits of one
+counter (``counts[96]`` to ``counts[107]``) again lay at both ends of their
+site column, y = 26 to 61 um and y = 261 to 352 um, since the site orders a
+clock group's registers by their x in the first placement.
