@@ -228,9 +228,12 @@ capacitance raised by 12% where the kit update matters.
        -0.733 ns, and global routing overflowed by 53 over the site.
        Counters packed with their own logic (``route_trial_7``): the gates
        were spread over several site columns and the chains read up to
-       -1.22 ns. The counters stay in the site as in ``signoff_base_4``;
-       the channel flags that fed them no longer crowd the site's corner
-       (C8), which the release run of fb472b5 tests.
+       -1.22 ns. With the channel flags held (C8) the counters in the site
+       read -0.369 ns at the tree stage but -4.072 ns after detailed
+       routing and -1.488 ns at sign-off after the ECO (``signoff_base_5``,
+       69 endpoints, all counter bits). Out of the site they read -0.49 ns
+       at the tree stage, and the site at 40% overflowed Metal5 over its
+       south end (``route_trial_8``).
      - open
    * - C8
      - Found by sign-off, not by the review. Each channel's truncation,
@@ -244,4 +247,5 @@ capacitance raised by 12% where the kit update matters.
      - ``flow/channel_flags.tcl`` holds each flag beside its channel's
        FIFO count register while the design is placed again around the
        ring (commit fb472b5), so only the flag's output crosses the die.
-     - open until a routed run of fb472b5
+     - ``signoff_base_5``: no buffer controller path misses setup at
+       sign-off (channel 6 -0.24 ns and channel 5 -0.12 ns before)
