@@ -41,3 +41,5 @@ route_trial_6,event counters left to the placer (release run of 979da9c stopped 
 route_trial_7,counter snapshot bit by bit (A) and counters packed with their logic (B); tree stage,-1.420,,0.050,,,,,,,,,route_trial_7.rst
 update_trial_2,kit update stage one on the signoff_base_4 database (changed nets routed again; stage two stopped),-7.622,-270.8,-0.001,,0,,,,0,0,0,update_trial_2.rst
 route_trial_8,channel flags with counters out of the site (A; tree stage) and with the site at 40% (B; global route overflow),0.340,,0.050,16,,,,,,,,route_trial_8.rst
+route_base_5,global route of the release run of fb472b5 (detailed route 0 violations),0.004,,0.050,0,0,,,,,,,signoff_base_5.rst
+signoff_base_5,sign-off of the release run of fb472b5 (setup alone fails; event counters),-1.488,-47.66,0.034,0,0,1250234,56.6,74120,551,0,4460,signoff_base_5.rst

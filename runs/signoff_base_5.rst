@@ -77,3 +77,46 @@ read +0.413 ns at the end of repair and lost it again once the changed nets
 were routed through the same site (``signoff_base_4`` went the same way,
 from +0.026 ns to -1.330 ns). This is a reading of the script and of the two
 runs, not a measurement of each net.
+
+Sign-off
+--------
+
+SIGNOFF FAIL on one check: 28 passed (lock, design, size, bench, structure,
+crossings, equiv, rtl, gatesim, mutants, coverage, placement, macros, grid,
+routing, antenna, parasitics, electrical, corners, clocks, exceptions,
+constrained, sdc, power, ir, drc, lvs, goals), and slack failed on setup at
+slow alone. ``record`` wrote 17 figures to the run's copy of
+``runs/signoff.csv``, which is not committed while setup misses.
+
+Figures from sign-off: setup -1.488 ns at slow (69 endpoints, 47.66 ns),
++2.531 ns at typical and +3.058 ns at fast; hold +0.034 ns at fast
+(+0.148 ns at slow); port registers within 0.431 ns of the ``clk`` mean at
+slow (0.5 allowed; the furthest a counter bit), 0.213 ns at typical and
+0.129 ns at fast; worst register clock-pin slew 120.6 ps at typical (150
+allowed), at a counter bit; mean ``clk`` arrival 3.441 ns at slow, skew
+0.816 ns over the registers; worst capacitance 270.6 fF of 300 on a counter
+bit's output at slow, worst fanout 8; static drop 0.738% on VDD and 0.441%
+on VSS; 65.96 mW at typical on the workload, 24.6 mW of it in the clock; DRC
+0 violations over 862 rules; 5,053,924 um of wire.
+
+========================  ==============================  ===============================
+Class                     ``signoff_base_4``              ``signoff_base_5``
+========================  ==============================  ===============================
+Setup at slow             -1.330 ns, 47 endpoints,        -1.488 ns, 69 endpoints,
+                          15.02 ns in all                 47.66 ns in all
+Event counters            32 endpoints, -1.330 ns         69 endpoints, -1.488 ns
+Buffer controllers        16 endpoints (channel 6         none
+                          -0.24 ns, channel 5 -0.12 ns)
+Hold at fast              +0.060 ns                       +0.034 ns
+Port register offset      0.325 ns at slow                0.431 ns at slow (limit 0.5)
+Clock-pin slew, typical   106.4 ps                        120.6 ps (limit 150)
+========================  ==============================  ===============================
+
+Own checks and views
+--------------------
+
+Every own check passed on the final database and its GDS: the scan trace
+(8 chains over 9,099 scan flops) and shift (2,344 shifts, no error), the
+four-state runs on the RTL and on the final netlist, the layout check (no
+TopMetal2, TM2.bR measured clean), the floorplan check and the slew guard;
+``own-cases`` caught every bad input.
