@@ -120,3 +120,13 @@ Every own check passed on the final database and its GDS: the scan trace
 four-state runs on the RTL and on the final netlist, the layout check (no
 TopMetal2, TM2.bR measured clean), the floorplan check and the slew guard;
 ``own-cases`` caught every bad input.
+
+The release views built, and their check passed: the LEF's 471 signal pins
+on their edges with supplies on TopMetal1 and TopMetal2 free, and the model
+arcs within 2 ps of flat timing for setup and hold and within 5 ps for
+outputs at all three corners; ``views-cases`` caught its bad inputs.
+
+After the views, ``make signoff`` went on to the kit-update level with the
+scripts of fb472b5, which predate the antenna repair fix of 1319879; it was
+ended by the landing that followed this run, so the level has no result
+from this run.

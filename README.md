@@ -49,8 +49,8 @@ come from `cts_base_17`, with placement parasitics at slow; those rows say so.
 | Size | about 29,000 cells (locked plan: 58,000) | 52,047 logic cells at depth 7 (80% over the specification's estimate, see the plan) | synthesis of 7a81830 |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | CI |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | CI |
-| Own checks (scan shift, four-state run, layout, floorplan) | pass | all pass on the final database and GDS, and each fails on its bad input | `signoff_base_4` |
-| Hand-off views read back (abstract pins, models against flat timing) | pass | LEF pins on their edges; model arcs within 2 ps (setup, hold) and 5 ps (outputs) of flat timing at every corner; each bad input caught | `signoff_base_4` |
+| Own checks (scan shift, four-state run, layout, floorplan) | pass | all pass on the final database and GDS, and each fails on its bad input | `signoff_base_5` |
+| Hand-off views read back (abstract pins, models against flat timing) | pass | LEF pins on their edges; model arcs within 2 ps (setup, hold) and 5 ps (outputs) of flat timing at every corner; each bad input caught | `signoff_base_5` |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on setup alone | `signoff_base_5` |
 
 The kit-update level (`waterfall_tdm_eco`) has not been signed off and has no
