@@ -77,8 +77,8 @@ VSS   15     59.2, then every 150 up to 2,159.2       3.0 and 1,543.0
 ===== ====== ======================================== ========================
 
 The static drop figure assumes that the chip feeds each strap only at its
-two ends (the y positions above). In that case run signoff_base_4 reads
-8.6 mV (0.713%) on VDD and 0.447% on VSS at the workload's 65.95 mW, against
+two ends (the y positions above). In that case run signoff_base_5 reads
+8.9 mV (0.738%) on VDD and 0.441% on VSS at the workload's 65.96 mW, against
 a limit of 2% of each rail (24 mV at 1.2 V). Both are typical-corner
 estimates of a block that is not signed off yet. The chip must connect every
 strap of both nets at least at both ends. Feeding a strap at more points
@@ -119,29 +119,30 @@ stable.
 The timing models carry the block's clock insertion delay in their arcs
 from the clock pins. The core clock runs on a trunk of our own from the
 ``clk`` pin to taps in each region of the block (see the plan, section Power,
-clock and scan). The views of the last release run (signoff_base_4, commit
-aebc8c9) give ``clk`` insertion of 2.176 to 3.712 ns at slow, 1.342 to
-2.287 ns at typical and 0.890 to 1.528 ns at fast, the earliest being the
+clock and scan). The views of the last release run (signoff_base_5, commit
+fb472b5) give ``clk`` insertion of 2.141 to 3.874 ns at slow, 1.320 to
+2.384 ns at typical and 0.876 to 1.592 ns at fast, the earliest being the
 SRAM clock pins, which lead their registers by design; sign-off put the mean
-over the registers at 3.371, 2.097 and 1.401 ns. ``ring_clk`` insertion is
-0.884 to 1.060 ns at slow, 0.577 to 0.690 ns at typical and 0.396 to
-0.472 ns at fast. That run still misses setup inside the block, so these
+over the registers at 3.441, 2.146 and 1.437 ns. ``ring_clk`` insertion
+is 0.875 to 0.990 ns at slow, 0.561 to 0.650 ns at typical and 0.396 to
+0.451 ns at fast. That run still misses setup inside the block, so these
 figures will move; the chip should take the latency from the views of
 ``make views``, not from this page.
 
 The models carry no OCV derates. With the block's 5% derates, flat timing
-of signoff_base_4 needed 0.065 to 0.222 ns more input setup and 0.048 to
-0.222 ns more input hold at slow than the model states (0.028 to 0.092 ns at
+of signoff_base_5 needed 0.066 to 0.286 ns more input setup and 0.046 to
+0.250 ns more input hold at slow than the model states (0.018 to 0.109 ns at
 fast), so the chip must keep that margin at the block's inputs or time the
 block flat. The model has a late clock-to-output arc only, and the early
-arrival lay within 1.5 ps of it.
+arrival lay within 0.8 ps of it.
 
 The port budgets of the interface specification (section Ports) count from
 the mean clock arrival at the block's registers, not from the clock pin, so
 a chip register that talks to the block must be balanced against that
 insertion. Sign-off allows the port registers 0.5 ns from the mean. Run
-signoff_base_4 read 0.325 ns at slow, 0.154 ns at typical and 0.075 ns at
-fast (1.304 ns with the earlier tree in signoff_base_2). Sign-off drives every input with an
+signoff_base_5 read 0.431 ns at slow, 0.213 ns at typical and 0.129 ns at
+fast, the furthest an event counter bit at slow (1.304 ns with the earlier
+tree in signoff_base_2). Sign-off drives every input with an
 sg13g2_buf_4 and loads every output with 10 fF.
 
 Resets
@@ -189,9 +190,9 @@ Chains 0 to 6 hold the ``clk`` flops, with lengths that differ by at most one
 flop, and chain 7 holds the ``ring_clk`` flops. No chain mixes clocks, so
 there are no lockup latches, and the SRAMs are not scanned. The chain lengths
 are those of the release netlist. In the shift mode the scan ports have
-10 ns outside the block and every other port 16 ns. In run signoff_base_4 a
+10 ns outside the block and every other port 16 ns. In run signoff_base_5 a
 shift through all eight chains at 40 ns passed on the final database, and
-hold in the shift mode held +0.060 ns at fast.
+hold in the shift mode held +0.034 ns at fast.
 
 Register ring
 -------------
