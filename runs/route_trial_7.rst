@@ -1,5 +1,5 @@
 Counter snapshot bit by bit, and the counters packed with their logic (route_trial_7)
-====================================================================================
+=====================================================================================
 
 Two trials after ``route_trial_6``, each ``make flow-cts flow-grt`` from a
 clean checkout of its own trial commit, which was not landed; the changes

@@ -1,5 +1,5 @@
 Kit update on the signoff_base_4 database (update_trial_2)
-=========================================================
+==========================================================
 
 The update level's first stage (``eco/update.tcl``) ran on the final
 database of the release run of aebc8c9 (``signoff_base_4``) with the scripts
