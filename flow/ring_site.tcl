@@ -3,8 +3,8 @@
 # The ring modules talk to the rest of the die only through slow or static nets,
 # yet the placer spreads them after their loads, and their gated clocks then span
 # the die. We take the first global placement, order the ring's cells by clock
-# gate and by their place there, pack them into the site column by column, and
-# place the rest of the design again with the ring held fixed.
+# gate and by name, pack them into the site column by column, and place the rest
+# of the design again with the ring held fixed and the site's free room capped.
 # OpenROAD's placer has fences, but on this floorplan it counted the SRAMs into
 # the fence's fixed area and diverged.
 source [file join $::env(WATERFALL_FLOW_DIR) ring_cells.tcl]
@@ -54,8 +54,11 @@ set site_y1 [expr {$y}]
 # Order along the site
 # Each clock gate's registers are kept together, so that the tree below the gate
 # stays local. Groups follow each other in the order of their mean x in the first
-# placement, and a group's registers keep their own order. Logic goes with the
-# first ring register that it drives.
+# placement, and a group's registers follow in name order, bit by bit, so that
+# the twelve bits of each event counter and the snapshot and mirror bits that
+# copy them lie in runs. In signoff_base_5 the registers were ordered by their x
+# in the first placement, and the bits of one counter lay at both ends of a
+# column. Logic goes with the first ring register that it drives.
 proc ring_clock_group {inst} {
   set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
@@ -64,6 +67,22 @@ proc ring_clock_group {inst} {
     }
   }
   return [[lindex [$net getBTerms] 0] getName]
+}
+proc ring_name_order {a b} {
+  string compare -nocase [ring_name_key [[lindex $a 0] getName]] [ring_name_key [[lindex $b 0] getName]]
+}
+# Name with each bit index padded to five digits, so that counts[9] comes
+# before counts[10]
+proc ring_name_key {name} {
+  regsub -all {\\} $name {} name
+  set key ""
+  foreach {all text number} [regexp -all -inline {([^0-9]*)([0-9]*)} $name] {
+    append key $text
+    if {$number ne ""} {
+      append key [format %05d [scan $number %d]]
+    }
+  }
+  return $key
 }
 set groups [dict create]
 set first_x [dict create]
@@ -86,7 +105,7 @@ dict for {group members} $groups {
 set rank [dict create]
 set position 0
 foreach item [lsort -real -index 1 $group_order] {
-  foreach member [lsort -real -index 1 [dict get $groups [lindex $item 0]]] {
+  foreach member [lsort -command ring_name_order [dict get $groups [lindex $item 0]]] {
     dict set rank [[lindex $member 0] getName] [incr position]
   }
 }
@@ -114,14 +133,20 @@ foreach cell $cells {
 }
 
 # Fill the site column by column from the west, each column to the planned
-# fill, in that order
+# fill, in that order, up the first column, down the second and so on, so that
+# cells next to each other in the order stay together where a column turns
 set column_width 20.0
 set ordered [lsort -real -index 1 $ordered]
 set next 0
 set placed 0
+set column 0
 for {set x0 $east_x0} {$x0 < $core_x1 && $next < [llength $ordered]} {set x0 [expr {$x0 + $column_width}]} {
   set x1 [expr {min($x0 + $column_width, $core_x1)}]
-  foreach row $rows {
+  set column_rows $rows
+  if {[incr column] % 2 == 0} {
+    set column_rows [lreverse $rows]
+  }
+  foreach row $column_rows {
     lassign $row y row_x0 row_x1
     if {$x0 < $row_x0 || $next >= [llength $ordered]} continue
     set row_cells {}
@@ -149,8 +174,22 @@ if {$placed != [llength $cells]} {
 utl::info FLW 541 [format "%d ring cells in %d rows up to %.1f um, %.0f%% full" \
   $placed [llength $rows] $site_y1 [expr {100 * $total_width / $capacity}]]
 
-# The rest of the design again, around the fixed ring
+# The rest of the design again, around the fixed ring. A partial placement
+# blockage over the site keeps the placer's fill there low. Without it the
+# placer filled the site's free half to its density target, the site stood at 90
+# to 100% after the tree and repair (signoff_base_5, tiles of 40 um at
+# y < 360 um, against 50 to 70% north of it), and legalization moved the counters'
+# gates up to 400 um from their registers. The blockage only steers global
+# placement and is removed after it: detailed placement and the repairs later
+# may use the room.
+set site_max_density 50.0
+set site_blockage [odb::dbBlockage_create $block [expr {round($east_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($site_y1 * $dbu)}]]
+$site_blockage setMaxDensity $site_max_density
+utl::info FLW 547 [format "site blockage at %.0f%% over x %.1f to %.1f um, y %.1f to %.1f um" \
+  $site_max_density $east_x0 $core_x1 $core_y0 $site_y1]
 do_placement $::global_placement_args
+odb::dbBlockage_destroy $site_blockage
 foreach cell $cells {
   [lindex $cell 0] setPlacementStatus PLACED
 }
