@@ -30,11 +30,11 @@ foreach inst [$block getInsts] {
 }
 
 # Rows of the site
-# Rows of the east region from the south, until the site holds the ring at
-# 50%, which leaves room for the column packing below at up to 55%. The band
-# below the east SRAM column was tried first, but every net between the ring
-# and the rest of the die then left it at its east end, since the macro above
-# blocks Metal2 to Metal4, and global routing overflowed there.
+# Rows of the east region from the south: as many as the column packing below
+# needs, at the planned fill. The band below the east SRAM column was tried
+# first, but every net between the ring and the rest of the die then left it at
+# its east end, since the macro above blocks Metal2 to Metal4, and global routing
+# overflowed there.
 set fill 0.55
 set column_x1 0
 foreach inst [$block getInsts] {
@@ -43,13 +43,14 @@ foreach inst [$block getInsts] {
   }
 }
 set east_x0 [expr {$column_x1 + $halo}]
-set rows {}
-set capacity 0.0
-for {set y $core_y0} {$capacity < $total_width / ($fill - 0.05)} {set y [expr {$y + $row_height}]} {
-  lappend rows [list $y $east_x0 $core_x1]
-  set capacity [expr {$capacity + $core_x1 - $east_x0}]
+# Hooks are sourced inside a procedure, so these take every value as an argument
+proc site_rows {count core_y0 row_height east_x0 core_x1} {
+  set rows {}
+  for {set row 0} {$row < $count} {incr row} {
+    lappend rows [list [expr {$core_y0 + $row * $row_height}] $east_x0 $core_x1]
+  }
+  return $rows
 }
-set site_y1 [expr {$y}]
 
 # Order along the site
 # Each clock gate's registers are kept together, so that the tree below the gate
@@ -134,45 +135,66 @@ foreach cell $cells {
 
 # Fill the site column by column from the west, each column to the planned
 # fill, in that order, up the first column, down the second and so on, so that
-# cells next to each other in the order stay together where a column turns
-set column_width 20.0
+# cells next to each other in the order stay together where a column turns.
+# A column is as wide as the widest ring cell needs at that fill: a scan flop is
+# 16.8 um wide, and in columns of 20 um each row took one flop, 84% instead of
+# 55%, so that the site's west part stood at 90% and more with no room left for
+# the counters' gates (signoff_base_5). Rows are added until the packing fits.
 set ordered [lsort -real -index 1 $ordered]
-set next 0
-set placed 0
-set column 0
-for {set x0 $east_x0} {$x0 < $core_x1 && $next < [llength $ordered]} {set x0 [expr {$x0 + $column_width}]} {
-  set x1 [expr {min($x0 + $column_width, $core_x1)}]
-  set column_rows $rows
-  if {[incr column] % 2 == 0} {
-    set column_rows [lreverse $rows]
+set widest 0.0
+foreach item $ordered {
+  set widest [expr {max($widest, [lindex $item 2])}]
+}
+set column_width [expr {max(20.0, ceil($widest / $fill / $site_width) * $site_width)}]
+proc pack_site {ordered rows column_width fill east_x0 core_x0 core_x1 site_width} {
+  set placement {}
+  set next 0
+  set column 0
+  for {set x0 $east_x0} {$x0 + $column_width <= $core_x1 + 0.001 && $next < [llength $ordered]} {set x0 [expr {$x0 + $column_width}]} {
+    set x1 [expr {$x0 + $column_width}]
+    set column_rows $rows
+    if {[incr column] % 2 == 0} {
+      set column_rows [lreverse $rows]
+    }
+    foreach row $column_rows {
+      lassign $row y row_x0 row_x1
+      if {$next >= [llength $ordered]} break
+      set row_cells {}
+      set row_width 0.0
+      while {$next < [llength $ordered] && ($row_width + [lindex $ordered $next 2] <= ($x1 - $x0) * $fill || ![llength $row_cells])} {
+        lappend row_cells [lindex $ordered $next]
+        set row_width [expr {$row_width + [lindex $ordered $next 2]}]
+        incr next
+      }
+      set gap [expr {($x1 - $x0 - $row_width) / ([llength $row_cells] + 1)}]
+      set x [expr {$x0 + $gap}]
+      foreach item $row_cells {
+        lassign $item inst key width
+        set snapped [expr {$core_x0 + floor(($x - $core_x0) / $site_width) * $site_width}]
+        lappend placement [list $inst $snapped $y]
+        set x [expr {$x + $width + $gap}]
+      }
+    }
   }
-  foreach row $column_rows {
-    lassign $row y row_x0 row_x1
-    if {$x0 < $row_x0 || $next >= [llength $ordered]} continue
-    set row_cells {}
-    set row_width 0.0
-    while {$next < [llength $ordered] && ($row_width + [lindex $ordered $next 2] <= ($x1 - $x0) * $fill || ![llength $row_cells])} {
-      lappend row_cells [lindex $ordered $next]
-      set row_width [expr {$row_width + [lindex $ordered $next 2]}]
-      incr next
-    }
-    set gap [expr {($x1 - $x0 - $row_width) / ([llength $row_cells] + 1)}]
-    set x [expr {$x0 + $gap}]
-    foreach item $row_cells {
-      lassign $item inst key width
-      set snapped [expr {$core_x0 + floor(($x - $core_x0) / $site_width) * $site_width}]
-      $inst setLocation [expr {round($snapped * $dbu)}] [expr {round($y * $dbu)}]
-      $inst setPlacementStatus FIRM
-      incr placed
-      set x [expr {$x + $width + $gap}]
-    }
+  return $placement
+}
+set row_count [expr {int(ceil($total_width / $fill / ($core_x1 - $east_x0)))}]
+while {[llength [set placement [pack_site $ordered [site_rows $row_count $core_y0 $row_height $east_x0 $core_x1] \
+    $column_width $fill $east_x0 $core_x0 $core_x1 $site_width]]] < [llength $ordered]} {
+  if {[incr row_count] > 200} {
+    utl::error FLW 540 "the ring site does not hold the [llength $ordered] ring cells in 200 rows"
   }
 }
-if {$placed != [llength $cells]} {
-  utl::error FLW 540 "placed $placed of [llength $cells] ring cells"
+set site_y1 [expr {$core_y0 + $row_count * $row_height}]
+set capacity [expr {$row_count * ($core_x1 - $east_x0)}]
+foreach item $placement {
+  lassign $item inst x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
 }
-utl::info FLW 541 [format "%d ring cells in %d rows up to %.1f um, %.0f%% full" \
-  $placed [llength $rows] $site_y1 [expr {100 * $total_width / $capacity}]]
+set placed [llength $placement]
+utl::info FLW 541 [format "%d ring cells in %d rows up to %.1f um, %.0f%% full, columns of %.2f um" \
+  $placed $row_count $site_y1 [expr {100 * $total_width / $capacity}] $column_width]
 
 # The rest of the design again, around the fixed ring. A partial placement
 # blockage over the site keeps the placer's fill there low. Without it the
