@@ -121,3 +121,14 @@ them passed again and ``own-cases`` caught every bad input
 (``runs/signoff_base_4.rst``).
 The scan shift holds the clock-gate test enable at 1, so the gating itself is
 not exercised there, and the SRAM outputs are held at 0 in that run.
+
+The scan-enable case was not caught once, in a CI run of commit 2cdd67c on
+the placement of the new ring site: the flop that the case picked, the middle
+of chain 3, had been stitched after the register that also drives its ``D``
+(``g_channel[0].rd_data[30]`` into the window's skid entry 4), so with its
+``SCE`` tied low it still shifted, and the copy was no bad input. That is a
+weakness of the case's pick, not of the shift check: the case now takes the
+first flop from the middle whose ``D`` is not its scan input
+(``tests/cases/scan_bad_netlist.py``), and the shift check then failed on
+chain 3 as expected. The shift cannot see a broken scan enable on any flop
+whose functional input is its scan predecessor's output.

@@ -2,7 +2,11 @@
 """Make a broken copy of a good scan netlist for scripts/scan_check.sh.
 
 enable   a flop in the middle of chain 3 has SCE tied low, so it captures D while
-         shifting (the trace passes, the shift fails)
+         shifting (the trace passes, the shift fails). The flop is the first from
+         the middle whose D is not its scan input: where the stitching follows a
+         functional shift, D and SCD are one net, the tie changes nothing, and
+         the copy would not be a bad input at all (seen once, on the placement
+         of commit 280c0b8).
 clock    a flop of chain 7 is clocked from clk
 balance  a flop moves from chain 0 to chain 2
 """
@@ -52,7 +56,10 @@ def main():
         text = handle.read()
 
     if options.mode == "enable":
-        flop = chains[3][len(chains[3]) // 2]
+        candidates = chains[3][len(chains[3]) // 2:]
+        flop = next((name for name in candidates if graph.pin_net(name, "D") != graph.pin_net(name, "SCD")), None)
+        if flop is None:
+            sys.exit("chain 3 has no flop past its middle whose D is not its scan input")
         text = rewire(text, flop, "SCE", "1'b0")
         print(f"{flop}: SCE tied low")
     elif options.mode == "clock":
