@@ -233,8 +233,20 @@ capacitance raised by 12% where the kit update matters.
        routing and -1.488 ns at sign-off after the ECO (``signoff_base_5``,
        69 endpoints, all counter bits). Out of the site they read -0.49 ns
        at the tree stage, and the site at 40% overflowed Metal5 over its
-       south end (``route_trial_8``).
-     - open
+       south end (``route_trial_8``). The cause, read on the stage databases
+       of ``signoff_base_5`` (``route_trial_9``): the site's columns were
+       20 um wide, so each row took one 16.8 um scan flop (84% instead of
+       55%), and the placer filled the rest of the site to its density
+       target; after the tree stage the site stood at 85 to 110%, and the
+       legalization after the tree and the repairs moved counter 6's gates
+       from x = 1,807 to 1,848 um after global placement to as far as
+       x = 2,270 um, with its registers at x = 1,952 um. The site's
+       columns are now as wide as a flop needs at 55% (30.72 um), the
+       registers follow in name order, and a partial blockage at 50% over
+       the site steers the second global placement (commit 280c0b8).
+     - ``signoff_base_6``: the counters' chains within boxes of about
+       40 um after global routing, no counter among the worst paths of the
+       routed database, setup +0.226 ns at sign-off
    * - C8
      - Found by sign-off, not by the review. Each channel's truncation,
        loss and over-watermark flags were placed beside their loads at the

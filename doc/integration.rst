@@ -77,10 +77,10 @@ VSS   15     59.2, then every 150 up to 2,159.2       3.0 and 1,543.0
 ===== ====== ======================================== ========================
 
 The static drop figure assumes that the chip feeds each strap only at its
-two ends (the y positions above). In that case run signoff_base_5 reads
-8.9 mV (0.738%) on VDD and 0.441% on VSS at the workload's 65.96 mW, against
+two ends (the y positions above). In that case run signoff_base_6 reads
+7.7 mV (0.646%) on VDD and 0.462% on VSS at the workload's 65.76 mW, against
 a limit of 2% of each rail (24 mV at 1.2 V). Both are typical-corner
-estimates of a block that is not signed off yet. The chip must connect every
+estimates. The chip must connect every
 strap of both nets at least at both ends. Feeding a strap at more points
 along its length, from TopMetal2 lines that cross the block, can only lower
 the drop, while a strap left open is outside the analysed case.
@@ -119,19 +119,19 @@ stable.
 The timing models carry the block's clock insertion delay in their arcs
 from the clock pins. The core clock runs on a trunk of our own from the
 ``clk`` pin to taps in each region of the block (see the plan, section Power,
-clock and scan). The views of the last release run (signoff_base_5, commit
-fb472b5) give ``clk`` insertion of 2.141 to 3.874 ns at slow, 1.320 to
-2.384 ns at typical and 0.876 to 1.592 ns at fast, the earliest being the
+clock and scan). The views of the release run signoff_base_6 (commit
+280c0b8) give ``clk`` insertion of 2.216 to 3.477 ns at slow, 1.369 to
+2.192 ns at typical and 0.907 to 1.477 ns at fast, the earliest being the
 SRAM clock pins, which lead their registers by design; sign-off put the mean
-over the registers at 3.441, 2.146 and 1.437 ns. ``ring_clk`` insertion
-is 0.875 to 0.990 ns at slow, 0.561 to 0.650 ns at typical and 0.396 to
-0.451 ns at fast. That run still misses setup inside the block, so these
-figures will move; the chip should take the latency from the views of
-``make views``, not from this page.
+over the registers at 3.304 ns at slow. ``ring_clk`` insertion
+is 0.866 to 0.983 ns at slow, 0.563 to 0.641 ns at typical and 0.387 to
+0.440 ns at fast. The kit-update level will move these figures; the chip
+should take the latency from the views of ``make views``, not from this
+page.
 
 The models carry no OCV derates. With the block's 5% derates, flat timing
-of signoff_base_5 needed 0.066 to 0.286 ns more input setup and 0.046 to
-0.250 ns more input hold at slow than the model states (0.018 to 0.109 ns at
+of signoff_base_6 needed 0.048 to 0.223 ns more input setup and 0.033 to
+0.223 ns more input hold at slow than the model states (0.014 to 0.093 ns at
 fast), so the chip must keep that margin at the block's inputs or time the
 block flat. The model has a late clock-to-output arc only, and the early
 arrival lay within 0.8 ps of it.
@@ -140,9 +140,8 @@ The port budgets of the interface specification (section Ports) count from
 the mean clock arrival at the block's registers, not from the clock pin, so
 a chip register that talks to the block must be balanced against that
 insertion. Sign-off allows the port registers 0.5 ns from the mean. Run
-signoff_base_5 read 0.431 ns at slow, 0.213 ns at typical and 0.129 ns at
-fast, the furthest an event counter bit at slow (1.304 ns with the earlier
-tree in signoff_base_2). Sign-off drives every input with an
+signoff_base_6 read 0.123 ns at slow, 0.078 ns at typical and 0.068 ns at
+fast (1.304 ns with the earlier tree in signoff_base_2). Sign-off drives every input with an
 sg13g2_buf_4 and loads every output with 10 fF.
 
 Resets
@@ -190,9 +189,9 @@ Chains 0 to 6 hold the ``clk`` flops, with lengths that differ by at most one
 flop, and chain 7 holds the ``ring_clk`` flops. No chain mixes clocks, so
 there are no lockup latches, and the SRAMs are not scanned. The chain lengths
 are those of the release netlist. In the shift mode the scan ports have
-10 ns outside the block and every other port 16 ns. In run signoff_base_5 a
+10 ns outside the block and every other port 16 ns. In run signoff_base_6 a
 shift through all eight chains at 40 ns passed on the final database, and
-hold in the shift mode held +0.034 ns at fast.
+hold in the shift mode held +0.058 ns at fast.
 
 Register ring
 -------------
@@ -268,6 +267,7 @@ ports, pins, outline, logic  as built                   as in the release
 ============================ ========================== ======================
 
 The chip must time and verify each level with that level's own models,
-parasitics, netlist and GDS. The block is not signed off yet, and views
-written now carry the figures of the open items listed in the project
-overview (waterfall-tdm, section Targets and results).
+parasitics, netlist and GDS. The release level is signed off (run
+signoff_base_6); the kit-update level is not signed off yet, and its views
+carry the figures of the open items listed in the project overview
+(waterfall-tdm, section Targets and results).

@@ -309,11 +309,18 @@ the ring pins. Its registers talk to the rest of the die only through slow or
 static nets, so the placer would otherwise spread them after their loads, and
 the seven ring-side gated clocks would then span the whole die (their leaf
 nets reached 1.1 mm, with 2.1 ns of slew). ``flow/ring_site.tcl`` takes the
-first global placement, orders the ring's cells by clock gate and by their
-place there, packs them into the site column by column at up to 55%, and
-places the rest of the design again with the ring held fixed. Each gate's
-registers then form a block of about 150 um, and the ``ring_clk`` tree is a
-few hundred micrometres across. A fence in the global placer was tried first,
+first global placement, orders the ring's cells by clock gate and, within a
+gate, by name, bit by bit, packs them into the site column by column at 55%,
+up one column and down the next, and places the rest of the design again
+with the ring held fixed. A column is as wide as a scan flop needs at that
+fill (30.72 um), so that the gates of the core's event counters find room
+beside their registers; with columns of 20 um every row took a flop, 84%. A
+partial placement blockage at 50% over the site while the rest is placed
+keeps the placer from filling the site's free half, and is removed after it.
+Without the two, the site stood at 85 to 110% after the tree stage, and
+legalization moved the counters' gates up to 400 um from their registers
+(``runs/route_trial_9.rst``). Each gate's registers form a block of about
+150 um, and the ``ring_clk`` tree is a few hundred micrometres across. A fence in the global placer was tried first,
 but the placer counted the SRAMs into the fence's fixed area and diverged. The
 band below the east SRAM column was tried as the site too, but every net
 between the ring and the rest of the die left the band at its east end, since

@@ -43,3 +43,7 @@ update_trial_2,kit update stage one on the signoff_base_4 database (changed nets
 route_trial_8,channel flags with counters out of the site (A; tree stage) and with the site at 40% (B; global route overflow),0.340,,0.050,16,,,,,,,,route_trial_8.rst
 route_base_5,global route of the release run of fb472b5 (detailed route 0 violations),0.004,,0.050,0,0,,,,,,,signoff_base_5.rst
 signoff_base_5,sign-off of the release run of fb472b5 (setup alone fails; event counters),-1.488,-47.66,0.034,0,0,1250234,56.6,74120,551,0,4460,signoff_base_5.rst
+route_trial_9,ring site blockage at 60% with 20 um columns (B); global route,-0.433,-1.919,0.038,0,,1245295,56.4,73907,383,0,4438,route_trial_9.rst
+route_trial_9,ring site with 30.72 um columns and no blockage (C); tree stage,-1.467,-5.627,0.050,,,1248227,56.5,73872,341,0,4453,route_trial_9.rst
+route_base_6,global route of the release run of 280c0b8 (tree stage +0.311; detailed route 0 violations),-0.058,-0.058,0.036,0,0,1247895,56.5,73983,339,0,4416,signoff_base_6.rst
+signoff_base_6,sign-off of the release run of 280c0b8 (SIGNOFF PASS),0.226,0.000,0.058,0,0,1250294,56.6,74130,461,0,4415,signoff_base_6.rst

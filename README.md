@@ -17,29 +17,29 @@ in `doc/design_review.rst` and the bench and own checks in
 
 ## Targets and results
 
-The design is **not signed off**. The RTL is frozen at commit 7a81830.
-The release figures below come from the last whole release run,
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit fb472b5
-(run `signoff_base_5`, recorded in `runs/signoff_base_5.rst`). Every sign-off
-check passed there but setup at slow, which the event counters' carry chains
-in the ring site miss by 1.488 ns; no other path misses. Tree-stage figures
-come from `cts_base_17`, with placement parasitics at slow; those rows say so.
+The release level `waterfall_tdm` is **signed off**: `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit 280c0b8 gave SIGNOFF
+PASS (run `signoff_base_6`, recorded in `runs/signoff_base_6.rst`; its row is
+in `runs/signoff.csv`). The kit-update level `waterfall_tdm_eco` is **not
+signed off** (see Open). The RTL is frozen at commit 7a81830. Tree-stage
+figures come from `cts_base_17`, with placement parasitics at slow; those
+rows say so.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 8.316 ns, slack >= 0 | -1.488 ns on 69 endpoints, 47.66 ns in all, every one a bit of the event counters in the ring site (`signoff_base_4`: -1.330 ns, with channel 6's and channel 5's buffer controllers at -0.24 and -0.12 ns, now closed) | `signoff_base_5` |
-| Setup margin kept for the kit update | 0.40 ns (plan; 0.25 ns before the update's cost was measured) | not met; the update cost 0.369 ns on the crossbar to the frame register and 0.284 ns on the packer loop, measured on the `signoff_base_2` database | `signoff_base_5`, `kit_cost_1` |
-| Hold at fast | slack >= 0 | +0.034 ns (+0.148 ns at slow), 551 delay cells | `signoff_base_5` |
-| Registers at ports within the clock mean | 0.5 ns with macros (0.35 ns at the tree stage) | 0.431 ns at slow (a counter bit), 0.213 ns at typical, 0.129 ns at fast; 0.125 ns at the tree stage | `signoff_base_5`, `cts_base_17` |
-| Clock-pin slew at typical | 150 ps (130 ps at the tree stage) | 120.6 ps at a counter bit, none over | `signoff_base_5` |
-| Clock skew over the `clk` registers | 0.30 ns at the tree stage (plan) | 0.246 ns at slow at the tree stage; 0.749 ns at slow on the routed database (project's report), 0.816 ns by sign-off | `cts_base_17`, `signoff_base_5` |
-| SRAM clock lead over the corridor registers | 1.0 ns at slow (plan) | 0.86 to 1.03 ns at slow | `signoff_base_5` |
-| Clock leaf wires | none over 300 um (plan) | 9 leaf nets over 300 um, the longest 593 um on a ring-site leaf of 8 registers | `signoff_base_5` |
-| Slew, capacitance and fanout, port buffers | Liberty's limits | pass at every corner; the largest load a counter bit's output, 270.6 fF of 300 at slow | `signoff_base_5` |
-| Static IR drop | 2% per rail | 0.738% on VDD (8.9 mV), 0.441% on VSS, each TopMetal1 strap fed only at its two ends | `signoff_base_5` |
-| Power at the workload | (estimate 60 to 75 mW) | 65.96 mW at typical on the workload run, 24.6 mW of it in the clock | `signoff_base_5` |
-| DRC (kit deck, no waiver), LVS, routing on Metal1 to Metal5, antennas | clean | DRC 0 violations over 862 rules; LVS, routing and antennas pass | `signoff_base_5` |
-| Equivalence, netlist against RTL, gate simulation, crossings | pass | pass | `signoff_base_5` |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 8.316 ns, slack >= 0 | +0.226 ns (channel 4's buffer occupancy), +2.762 ns at typical, +3.151 ns at fast (`signoff_base_5`: -1.488 ns on the event counters) | `signoff_base_6` |
+| Setup margin kept for the kit update | 0.40 ns (plan; 0.25 ns before the update's cost was measured) | not met: +0.226 ns; the update cost 0.369 ns on the crossbar to the frame register and 0.284 ns on the packer loop, measured on the `signoff_base_2` database | `signoff_base_6`, `kit_cost_1` |
+| Hold at fast | slack >= 0 | +0.058 ns (+0.163 ns at slow), 461 delay cells | `signoff_base_6` |
+| Registers at ports within the clock mean | 0.5 ns with macros (0.35 ns at the tree stage) | 0.123 ns at slow, 0.078 ns at typical, 0.068 ns at fast; 0.125 ns at the tree stage | `signoff_base_6`, `cts_base_17` |
+| Clock-pin slew at typical | 150 ps (130 ps at the tree stage) | 104.5 ps, none over | `signoff_base_6` |
+| Clock skew over the `clk` registers | 0.30 ns at the tree stage (plan) | 0.246 ns at slow at the tree stage; 0.383 ns at slow on the routed database (project's report), 0.391 ns by sign-off | `cts_base_17`, `signoff_base_6` |
+| SRAM clock lead over the corridor registers | 1.0 ns at slow (plan) | 0.95 to 1.03 ns at slow, 0.41 to 0.44 ns at fast | `signoff_base_6` |
+| Clock leaf wires | none over 300 um (plan) | 7 leaf nets over 300 um, the longest 404 um (a gate of two registers) | `signoff_base_6` |
+| Slew, capacitance and fanout, port buffers | Liberty's limits | pass at every corner and mode | `signoff_base_6` |
+| Static IR drop | 2% per rail | 0.646% on VDD (7.7 mV), 0.462% on VSS, each TopMetal1 strap fed only at its two ends | `signoff_base_6` |
+| Power at the workload | (estimate 60 to 75 mW) | 65.76 mW at typical on the workload run, 24.4 mW of it in the clock | `signoff_base_6` |
+| DRC (kit deck, no waiver), LVS, routing on Metal1 to Metal5, antennas | clean | DRC 0 violations over 862 rules; LVS, routing and antennas pass | `signoff_base_6` |
+| Equivalence, netlist against RTL, gate simulation, crossings | pass | pass | `signoff_base_6` |
 | Die area | at most 3,560,000 um2 | 3,558,334 um2 (2,301.60 x 1,546.02 um) | `make check-floorplan` |
 | Drain with backlog | 20 halfwords per crossing | 20.000 | bench `test=workload` |
 | Lost hits below watermark | 0 | 0 | bench `test=workload` |
@@ -49,14 +49,14 @@ come from `cts_base_17`, with placement parasitics at slow; those rows say so.
 | Size | about 29,000 cells (locked plan: 58,000) | 52,047 logic cells at depth 7 (80% over the specification's estimate, see the plan) | synthesis of 7a81830 |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | CI |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | CI |
-| Own checks (scan shift, four-state run, layout, floorplan) | pass | all pass on the final database and GDS, and each fails on its bad input | `signoff_base_5` |
-| Hand-off views read back (abstract pins, models against flat timing) | pass | LEF pins on their edges; model arcs within 2 ps (setup, hold) and 5 ps (outputs) of flat timing at every corner; each bad input caught | `signoff_base_5` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on setup alone | `signoff_base_5` |
+| Own checks (scan shift, four-state run, layout, floorplan) | pass | all pass on the final database and GDS; the run's `own-cases` missed the scan-enable case, whose pick was no bad input, and `own-cases` of 6783b6b on the same database caught every bad input | `signoff_base_6` |
+| Hand-off views read back (abstract pins, models against flat timing) | pass | LEF pins on their edges; model arcs within 2 ps (setup, hold) and 5 ps (outputs) of flat timing at every corner; each bad input caught | `signoff_base_6` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff_base_6` |
 
-The kit-update level (`waterfall_tdm_eco`) has not been signed off and has no
-database from a release run. Its trials are in `runs/update_trial_1.rst`
-(on the `signoff_base_3` database) and `runs/update_trial_2.rst` (on the
-`signoff_base_4` database).
+The kit-update level (`waterfall_tdm_eco`) has not been signed off. Its
+trials are in `runs/update_trial_1.rst` (on the `signoff_base_3` database),
+`runs/update_trial_2.rst` (on the `signoff_base_4` database) and
+`runs/update_trial_3.rst` (on the `signoff_base_6` database).
 
 ## Open
 
@@ -64,62 +64,37 @@ Closed: the specification and plan, the frozen RTL at WINDOW_DEPTH 7, the
 bench with its reference model, mutants and coverage in CI, the flow from
 synthesis to GDS with our floorplan, pin, grid and scan hooks, a clock
 structure of our own (trunk, taps per region, gate copies, the register ring
-at its site, pads after the tree) whose routed result closes hold, the port
-register offset, the clock-pin slew and every electrical limit at sign-off,
-its review (`doc/design_review.rst`, C1 to C5, with C6 to C8 found by
-sign-off; C8, the channel flags that pulled each channel's admission logic to
-the east end, is closed by `flow/channel_flags.tcl`), a timing ECO on the routed
-database against sign-off's own parasitics, the whole `signoff` run with the
-own checks from `make signoff`, the hand-off views with their read-back check,
-the integration notes (`doc/integration.rst`), and early sign-off of the
-placed database in CI.
+at its site, pads after the tree), the review (`doc/design_review.rst`, C1
+to C5, with C6 to C8 found by sign-off; C7 and C8 closed by the ring site of
+280c0b8 and the channel flags), a timing ECO on the routed database against
+sign-off's own parasitics, sign-off of the release level (SIGNOFF PASS in
+`signoff_base_6`, every class of `signoff_base_2` closed), the own checks
+from `make signoff`, the hand-off views with their read-back check, the
+integration notes (`doc/integration.rst`), and early sign-off of the placed
+database in CI.
 
 Open:
 
-- Setup at slow (`signoff_base_5`, -1.488 ns on 69 endpoints): the event
-  counters' carry chains in the ring site (review C7). They read -0.369 ns
-  at the tree stage and -4.072 ns after detailed routing: in the routed site
-  their gates lie up to 466 um apart and drive up to 142 fF, and the bits of
-  one counter lie at both ends of a site column. The timing ECO estimates the
-  nets it changes from global routes, without the router's detours, so it
-  read +0.413 ns at the end of its repair and lost it once the nets were
-  routed again. Placements tried and judged at the tree stage or global
-  route: bits in name order (`route_trial_5`), counters out of the site
-  (`route_trial_6`, `route_trial_8`), counters packed with their logic
-  (`route_trial_7`), the site packed at 40% (`route_trial_8`, overflow 16
-  on Metal5 at the site's south end, whose cause is not yet found). The
-  margin of 0.40 ns for the kit update is not met.
-- Nine clock leaf nets over 300 um (the longest 593 um in the ring site),
-  and the review's C1: a gate copy shares
-  its gate's enable net, which costs enables up to 0.43 ns under the kit
-  update.
-- The kit-update ECO level (`waterfall_tdm_eco`) is not signed off and has
-  no database from a release run. `eco/kit_update.py` derives the updated
-  kit by script from the installed one (Liberty and cell LEF without the five
+- The setup margin of 0.40 ns that the plan keeps for the kit update: the
+  release has +0.226 ns at slow.
+- Seven clock leaf nets over 300 um (the longest 404 um), and the review's
+  C1: a gate copy shares its gate's enable net, which costs enables up to
+  0.43 ns under the kit update.
+- The kit-update ECO level (`waterfall_tdm_eco`) is not signed off, and
+  release 1.0 (`make signoff` of one commit through both levels, with
+  `--release`) has not run. `eco/kit_update.py` derives the updated kit by
+  script from the installed one (Liberty and cell LEF without the five
   withdrawn cells, found by rule; layer RC and sign-off's extraction rules
-  with Metal2 to Metal5 capacitance times 1.12; `MIN_BUF_CELL_AND_PORTS` moved
-  to sg13g2_buf_2), `eco/withdrawn_check.py` counts withdrawn instances in a
-  database or netlist, and `make -f eco/kit.mk kit-cases` shows both failing
-  on their bad inputs. The ECO has two stages: `eco/update.tcl` swaps,
-  removes and repairs on the release's parasitics and routes the changed
-  nets, and `eco/update_timing.tcl` repairs the routed result on sign-off's
-  own parasitics of it. `signoff/waterfall_tdm_eco.toml` gives the updated
-  corners, LEF, the withdrawn cells' own Liberty for the frozen comparison,
-  and a `[frozen]` table against the release. `make signoff` runs the level
-  and its views after the release. The trials on the `signoff_base_3`
-  database (`runs/update_trial_1.rst`) routed clean and left no withdrawn
-  cell, but setup ended at -0.838 ns after the timing stage (nominal rules):
-  the routed result did not keep what the first stage's repair had judged on
-  estimates (unchanged cells moved in one trial, new buffers were pulled apart
-  in the other). On the `signoff_base_4` database (`runs/update_trial_2.rst`)
-  the first stage routed its 9,666 changed nets clean with antenna repair,
-  once the repair kept the congested guides usable (1319879), and left no
-  withdrawn cell, but the rerouted counter nets in the ring site ran to
-  562 fF and setup ended at -7.622 ns; the timing stage was stopped. The
-  level waits for a release database whose counters route short. The release
-  run of fb472b5 was stopped at the landing while its update level ran.
-- `runs/signoff.csv`: the release runs of aebc8c9 and fb472b5 ran with
-  `--record`; no row is committed, since setup still misses.
+  with Metal2 to Metal5 capacitance times 1.12; `MIN_BUF_CELL_AND_PORTS`
+  moved to sg13g2_buf_2), `eco/withdrawn_check.py` counts withdrawn
+  instances in a database or netlist, and `make -f eco/kit.mk kit-cases`
+  shows both failing on their bad inputs. The ECO has two stages:
+  `eco/update.tcl` swaps, removes and repairs on the release's parasitics
+  and routes the changed nets, and `eco/update_timing.tcl` repairs the routed
+  result on sign-off's own parasitics of it. `signoff/waterfall_tdm_eco.toml`
+  gives the updated corners, LEF, the withdrawn cells' own Liberty for the
+  frozen comparison, and a `[frozen]` table against the release. `make
+  signoff` runs the level and its views after the release. UPDATE3
 - The kit's TM2.bR deck check is shielded and misses a plain violation, so
   `make layout-check` measures the rule itself.
 
