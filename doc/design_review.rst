@@ -157,8 +157,13 @@ capacitance raised by 12% where the kit update matters.
        of 0.40 ns on sign-off's parasitics, and their loss under the
        update is measured per path class. An enable of its own for each
        copy is not built yet.
-     - open: the kit update's cost per path class on the next routed
-       database
+     - open. The cost per path class was measured on the ``signoff_base_6``
+       database (``kit_cost_2``): 0.585 ns on the crossbar to the frame
+       register and 0.252 ns on the packer loop. In the update level's
+       trial on that database (``update_trial_3``) the worst path at slow
+       was a window gate's enable (channel 1's ``skid_read[1]`` to its entry
+       0 gate), +0.123 ns on sign-off's parasitics of the updated rules.
+       The release's own margin was +0.226 ns, under the 0.40 ns kept.
    * - C2
      - Copies were made per tap, not per region: 122 of 175 stayed in
        their gate's own region, four gates were left with no register,

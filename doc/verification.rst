@@ -118,7 +118,10 @@ passed. ``own-cases`` caught every bad input but the scan-enable case, whose
 run stopped at the chain trace on the same registers before the shift that
 the case breaks (``runs/signoff_base_3.rst``). In ``signoff_base_4`` all of
 them passed again and ``own-cases`` caught every bad input
-(``runs/signoff_base_4.rst``).
+(``runs/signoff_base_4.rst``). In ``signoff_base_6`` all of them passed, and
+``own-cases`` missed the scan-enable case described below; ``own-cases`` of
+commit 6783b6b on that run's final database caught every bad input
+(``runs/signoff_base_6.rst``).
 The scan shift holds the clock-gate test enable at 1, so the gating itself is
 not exercised there, and the SRAM outputs are held at 0 in that run.
 

@@ -7,7 +7,7 @@ channels each pass through zero suppression into their own two-port
 triggered events and the trigger primitives as one 384-bit frame per bunch
 crossing, three 128-bit words, to the serializer beside the east edge.
 
-![Routed layout of run signoff_base_5 (drawn from its GDS by scripts/flow_route_image.py): eight SRAMs in two columns of facing pairs, the west strip of channel inputs and the east region of windows, packer, crossbar and the register ring](runs/signoff_base_5.png)
+![Routed layout of run signoff_base_6 (drawn from its GDS by scripts/flow_route_image.py): eight SRAMs in two columns of facing pairs, the west strip of channel inputs and the east region of windows, packer, crossbar and the register ring](runs/signoff_base_6.png)
 
 The ports and registers are specified in `doc/interface.rst`, the
 floorplan, clocking and budgets in `doc/plan.rst`, the review of the plan
@@ -28,7 +28,7 @@ rows say so.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 8.316 ns, slack >= 0 | +0.226 ns (channel 4's buffer occupancy), +2.762 ns at typical, +3.151 ns at fast (`signoff_base_5`: -1.488 ns on the event counters) | `signoff_base_6` |
-| Setup margin kept for the kit update | 0.40 ns (plan; 0.25 ns before the update's cost was measured) | not met: +0.226 ns; the update cost 0.369 ns on the crossbar to the frame register and 0.284 ns on the packer loop, measured on the `signoff_base_2` database | `signoff_base_6`, `kit_cost_1` |
+| Setup margin kept for the kit update | 0.40 ns (plan; 0.25 ns before the update's cost was measured) | not met: +0.226 ns; the updated capacitance alone costs this database 0.585 ns on the crossbar to the frame register and 0.252 ns on the packer loop, which the update level's own repair closes (`update_trial_3`) | `signoff_base_6`, `kit_cost_2` |
 | Hold at fast | slack >= 0 | +0.058 ns (+0.163 ns at slow), 461 delay cells | `signoff_base_6` |
 | Registers at ports within the clock mean | 0.5 ns with macros (0.35 ns at the tree stage) | 0.123 ns at slow, 0.078 ns at typical, 0.068 ns at fast; 0.125 ns at the tree stage | `signoff_base_6`, `cts_base_17` |
 | Clock-pin slew at typical | 150 ps (130 ps at the tree stage) | 104.5 ps, none over | `signoff_base_6` |
@@ -94,7 +94,15 @@ Open:
   result on sign-off's own parasitics of it. `signoff/waterfall_tdm_eco.toml`
   gives the updated corners, LEF, the withdrawn cells' own Liberty for the
   frozen comparison, and a `[frozen]` table against the release. `make
-  signoff` runs the level and its views after the release. UPDATE3
+  signoff` runs the level and its views after the release. On the
+  `signoff_base_6` database (`runs/update_trial_3.rst`) the level's two
+  stages swapped 4,415 inv_1, took out 461 delay cells, repaired hold with
+  785 buffers, routed 9,905 changed nets clean and left no withdrawn cell;
+  a sign-off run of the level without drc passed every check that it ran
+  (setup +0.123 ns at slow, hold +0.050 ns at fast on the updated rules;
+  frozen logic, ports, pins and outline). That was a trial by hand, not the
+  release run, and its make was ended by mistake during the second stage,
+  whose remaining steps were run by hand. The level has no views yet.
 - The kit's TM2.bR deck check is shielded and misses a plain violation, so
   `make layout-check` measures the rule itself.
 
