@@ -87,7 +87,26 @@ checks passed and none failed. Its figures:
   moved and 10,855 nets routed again;
 - equivalence and LVS pass.
 
+The whole run ended with SIGNOFF FAIL on one check, ``record``: 30 checks
+passed, drc among them (0 violations over the kit's deck, 2,312 s), and
+``record`` failed because ``runs/signoff.csv`` has no row for
+``waterfall_tdm_eco``. That row comes from a run with ``--record``, which
+this run by hand did not have (``make signoff`` passes it). Its slack and
+frozen figures equal those of the ``--only`` run.
+
 Against the release, the update and its repair cost 0.103 ns of setup at
 slow (+0.226 to +0.123 ns) and 0.008 ns of hold at fast (+0.058 to
 +0.050 ns). The updated capacitance alone, without the level's repair, costs
 the release 0.572 ns over all endpoints (``kit_cost_2``).
+
+Views
+-----
+
+``make views views-check VIEWS_LEVEL=eco`` in the same checkout, by hand,
+on the level's final database: the views built from the updated kit, and
+their check passed. The LEF's 471 signal pins lie on their edges with the
+supplies on TopMetal1 and TopMetal2 free, and the model arcs lie within
+2 ps of flat timing for setup and hold and within 5 ps for outputs at all
+three corners. ``clk`` insertion in the models is 2.262 to 3.568 ns at slow,
+1.398 to 2.245 ns at typical and 0.927 to 1.510 ns at fast (2.216 to
+3.477 ns at slow in the release's views).

@@ -98,11 +98,14 @@ Open:
   `signoff_base_6` database (`runs/update_trial_3.rst`) the level's two
   stages swapped 4,415 inv_1, took out 461 delay cells, repaired hold with
   785 buffers, routed 9,905 changed nets clean and left no withdrawn cell;
-  a sign-off run of the level without drc passed every check that it ran
-  (setup +0.123 ns at slow, hold +0.050 ns at fast on the updated rules;
-  frozen logic, ports, pins and outline). That was a trial by hand, not the
+  the level's whole sign-off run passed 30 checks, drc among them (setup
+  +0.123 ns at slow, hold +0.050 ns at fast on the updated rules; frozen
+  logic, ports, pins and outline), and failed on `record` alone, since the
+  run by hand had no `--record` and `runs/signoff.csv` has no row for the
+  level. That was a trial by hand, not the
   release run, and its make was ended by mistake during the second stage,
-  whose remaining steps were run by hand. The level has no views yet.
+  whose remaining steps were run by hand. Its views, built by hand with
+  `make views views-check VIEWS_LEVEL=eco`, passed their check.
 - The kit's TM2.bR deck check is shielded and misses a plain violation, so
   `make layout-check` measures the rule itself.
 
