@@ -35,20 +35,33 @@ ci-own-checks: $(PLACED_ODB)
 	$(MAKE) --no-print-directory x-check slew-guard
 	$(MAKE) --no-print-directory scan-check own-cases CHECK_DB=$(PLACED_ODB)
 
-# The routed design after its timing ECO, from a clean checkout through GDS, then
-# every sign-off check and the project's own, the release's views, and then the
-# late kit update on the frozen release database with its own sign-off and views.
-# All of them run before the target fails.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+# The routed design after its timing ECO, from a clean checkout through GDS; then
+# two branches side by side, since the update reads only the release's routed
+# database: (1) every sign-off check on the release, the project's own checks and
+# the release's views; (2) the late kit update on the frozen release database,
+# its sign-off, the withdrawn-cell check and its views. Each branch writes its log
+# to build/signoff/{release,eco}.log, printed at the end. All of them run before
+# the target fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures;
+# SIGNOFF_ARGS="--release --record" is the release run.
 SIGNOFF_ARGS ?=
 signoff: flow-eco
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k own-checks own-cases || status=1; \
-	$(MAKE) --no-print-directory views views-check views-cases VIEWS_LEVEL=release || status=1; \
-	$(MAKE) --no-print-directory -f eco/kit.mk kit-cases flow-update || status=1; \
-	$(MAKE) --no-print-directory -f eco/kit.mk signoff-update SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
-	$(MAKE) --no-print-directory views views-check VIEWS_LEVEL=eco || status=1; \
+	( s=0; \
+	  signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || s=1; \
+	  $(MAKE) --no-print-directory -k own-checks own-cases || s=1; \
+	  $(MAKE) --no-print-directory views views-check views-cases VIEWS_LEVEL=release || s=1; \
+	  exit $$s ) > $(BUILD)/signoff/release.log 2>&1 & release=$$!; \
+	( s=0; \
+	  $(MAKE) --no-print-directory -f eco/kit.mk kit-cases flow-update || s=1; \
+	  $(MAKE) --no-print-directory -f eco/kit.mk signoff-update SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || s=1; \
+	  $(MAKE) --no-print-directory views views-check VIEWS_LEVEL=eco || s=1; \
+	  exit $$s ) > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	echo "== release level (build/signoff/release.log)"; cat $(BUILD)/signoff/release.log; \
+	wait $$eco || status=1; \
+	echo "== kit-update level (build/signoff/eco.log)"; cat $(BUILD)/signoff/eco.log; \
 	exit $$status
 
 clean:
