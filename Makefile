@@ -6,7 +6,7 @@ CONFIG  := signoff/waterfall_tdm.toml
 BUILD   := build
 THREADS ?= 8
 
-.PHONY: all bench mutants coverage early ci ci-own-checks signoff clean window-depth-count
+.PHONY: all bench mutants coverage early ci ci-own-checks signoff release clean window-depth-count
 
 all: ci
 
@@ -42,8 +42,7 @@ ci-own-checks: $(PLACED_ODB)
 # its sign-off, the withdrawn-cell check and its views. Each branch writes its log
 # to build/signoff/{release,eco}.log, printed at the end. All of them run before
 # the target fails.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures;
-# SIGNOFF_ARGS="--release --record" is the release run.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 signoff: flow-eco
 	mkdir -p $(BUILD)/signoff
@@ -62,6 +61,21 @@ signoff: flow-eco
 	echo "== release level (build/signoff/release.log)"; cat $(BUILD)/signoff/release.log; \
 	wait $$eco || status=1; \
 	echo "== kit-update level (build/signoff/eco.log)"; cat $(BUILD)/signoff/eco.log; \
+	exit $$status
+
+# Release sign-off of both levels on what make signoff built. signoff takes
+# --release and --record only in separate runs, so the record comes first from
+# make signoff SIGNOFF_ARGS=--record, and this run compares with it.
+release:
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release_full \
+	  > $(BUILD)/signoff/release_full.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory -f eco/kit.mk signoff-update SIGNOFF_ARGS=--release \
+	  UPDATE_SIGNOFF_OUT=$(BUILD)/signoff/eco_release \
+	  > $(BUILD)/signoff/release_eco.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; cat $(BUILD)/signoff/release_full.log; \
+	wait $$eco || status=1; cat $(BUILD)/signoff/release_eco.log; \
 	exit $$status
 
 clean:

@@ -75,9 +75,10 @@ flow-update-timing: kit-update
 	  FLOW_VARIANT=update NUM_CORES=4 do-6_report do-gds
 
 # Sign-off of the ECO level, and the withdrawn-cell check. Both run before the target fails.
+UPDATE_SIGNOFF_OUT ?= build/signoff/eco_full
 signoff-update: kit-update
 	status=0; \
-	signoff run $(UPDATE_CONFIG) $(UPDATE_VARS) -j 4 $(SIGNOFF_ARGS) --out build/signoff/eco_full || status=1; \
+	signoff run $(UPDATE_CONFIG) $(UPDATE_VARS) -j 4 $(SIGNOFF_ARGS) --out $(UPDATE_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -f eco/kit.mk withdrawn-check || status=1; \
 	exit $$status
 
