@@ -267,7 +267,6 @@ ports, pins, outline, logic  as built                   as in the release
 ============================ ========================== ======================
 
 The chip must time and verify each level with that level's own models,
-parasitics, netlist and GDS. The release level is signed off (run
-signoff_base_6); the kit-update level is not signed off yet, and its views
-carry the figures of the open items listed in the project overview
-(waterfall-tdm, section Targets and results).
+parasitics, netlist and GDS. Both levels are signed off in release 1.0 (run
+release_1_0, commit 5b03afa), and their figures are listed in the project
+overview (waterfall-tdm, section Targets and results).

@@ -50,3 +50,5 @@ signoff_base_6,sign-off of the release run of 280c0b8 (SIGNOFF PASS),0.226,0.000
 kit_cost_2,kit update cost on signoff_base_6 (sign-off parasitics with updated rules),-0.346,-1.03,,,,,,,,,,kit_cost_2.rst
 update_trial_3,kit update level on the signoff_base_6 database (sign-off of the level: 30 checks pass; record fails with no row),0.123,0.000,0.050,0,,,,,0,0,0,update_trial_3.rst
 eco_trial_1,second timing pass of the release ECO on the signoff_base_6 database (sign-off: 28 checks pass; record fails on the new slack),0.408,0.000,0.080,0,0,1250519,56.6,74141,469,0,4415,eco_trial_1.rst
+release_1_0,release level of release 1.0 (commit 5b03afa; the same database as signoff_base_6; SIGNOFF PASS with --release),0.226,0.000,0.058,0,0,1250294,56.6,74130,461,0,4415,release_1_0.rst
+release_1_0_eco,kit-update level of release 1.0 (commit 5b03afa; SIGNOFF PASS with --release),0.123,0.000,0.050,0,0,,,,0,0,0,release_1_0.rst

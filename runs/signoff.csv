@@ -16,3 +16,20 @@ waterfall_tdm,setup_slack_ns,0.225624
 waterfall_tdm,synth_cells,106852
 waterfall_tdm,timed_endpoints,43923
 waterfall_tdm,wire_length_um,4.85702e+06
+waterfall_tdm_eco,bench_channel_ceiling_halfwords_per_bx,4.189
+waterfall_tdm_eco,bench_cycles,4819
+waterfall_tdm_eco,bench_drain_halfwords_per_bx,20
+waterfall_tdm_eco,bench_lost_hits,0
+waterfall_tdm_eco,cell_area_um2,1.25979e+06
+waterfall_tdm_eco,core_area_um2,3.4134e+06
+waterfall_tdm_eco,die_area_um2,3.55832e+06
+waterfall_tdm_eco,excepted_endpoints,6860
+waterfall_tdm_eco,exceptions,10
+waterfall_tdm_eco,hold_slack_ns,0.050181
+waterfall_tdm_eco,max_delays_ns,8.316
+waterfall_tdm_eco,period_ns,8.316
+waterfall_tdm_eco,power_mw,67.6057
+waterfall_tdm_eco,setup_slack_ns,0.122609
+waterfall_tdm_eco,synth_cells,106852
+waterfall_tdm_eco,timed_endpoints,43923
+waterfall_tdm_eco,wire_length_um,4.90064e+06
