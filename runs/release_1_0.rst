@@ -177,4 +177,8 @@ What was not run
 
 The make itself did not reach a sign-off verdict on either level, for the
 reason above. ``make signoff`` now takes ``SIGNOFF_ARGS=--record``, and the
-release sign-off of both levels on what it built is ``make release``.
+release sign-off of both levels on what it built is ``make release``. That
+target (commit 0ecef8d) ran once, from a checkout of ec5e0dc on this run's
+build with ``THREADS=6``, from 02:02 to 02:28: SIGNOFF PASS on
+``waterfall_tdm`` (30 checks) and on ``waterfall_tdm_eco`` (31 checks), and
+the withdrawn-cell check passed.
