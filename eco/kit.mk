@@ -62,13 +62,15 @@ flow-update: kit-update $(UPDATE_RELEASE)/6_final.odb
 	$(MAKE) --no-print-directory -f eco/kit.mk flow-update-timing
 
 # The update's timing ECO on its own routed database, against sign-off's parasitics
-# of it with the updated rules (see eco/update_timing.tcl), finished by ORFS again
+# of it with the updated rules (see flow/eco_timing.tcl), finished by ORFS again
 UPDATE_TIMING_PARASITICS := build/signoff/eco_update_parasitics
 flow-update-timing: kit-update
 	signoff run $(UPDATE_CONFIG) $(UPDATE_VARS) -D results=$(UPDATE_RESULTS) --only parasitics -j 4 --out $(UPDATE_TIMING_PARASITICS)
-	UPDATE_KIT=$(KIT_DIR) UPDATE_DB=$(UPDATE_RESULTS)/6_final.odb UPDATE_PARASITICS=$(UPDATE_TIMING_PARASITICS)/parasitics \
-	  UPDATE_RESULTS=$(UPDATE_RESULTS) UPDATE_SETUP_MARGIN=0.2 UPDATE_HOLD_MARGIN=0.05 UPDATE_ROUTE_THREADS=6 \
-	  openroad -no_init -threads 4 -exit -log $(UPDATE_LOGS)/6_0_update_timing.log eco/update_timing.tcl
+	TIMING_LIBERTY=$(KIT_DIR)/lib TIMING_SETRC=$(KIT_DIR)/setRC.tcl TIMING_RULES=$(KIT_DIR)/rcx/IHP_rcx_patterns.rules \
+	  TIMING_DONT_USE="$$(cat $(KIT_DIR)/withdrawn.txt)" TIMING_DB=$(UPDATE_RESULTS)/6_final.odb \
+	  TIMING_PARASITICS=$(UPDATE_TIMING_PARASITICS)/parasitics TIMING_RESULTS=$(UPDATE_RESULTS) \
+	  TIMING_SETUP_MARGIN=0.2 TIMING_HOLD_MARGIN=0.05 TIMING_ROUTE_THREADS=6 \
+	  openroad -no_init -threads 4 -exit -log $(UPDATE_LOGS)/6_0_update_timing.log flow/eco_timing.tcl
 	UPDATE_DB=$(UPDATE_RESULTS)/6_1_fill.odb UPDATE_KIT=$(KIT_DIR) \
 	  openroad -no_init -threads 4 -exit -log $(UPDATE_LOGS)/6_0_update_timing_masters.log eco/update_masters.tcl
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath eco/config.mk) UPDATE_KIT=$(abspath $(KIT_DIR)) \

@@ -22,7 +22,7 @@ read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
 read_db $::env(UPDATE_BASE)/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/waterfall_tdm.sdc
-source eco/update_common.tcl
+source flow/eco_common.tcl
 source $kit/setRC.tcl
 # Nets that repair changes are estimated as sign-off reads them, at maximum RC
 # at slow and minimum RC at fast (the release's timing ECO does the same)

@@ -13,7 +13,7 @@ FLOW_OPENROAD = openroad -no_init -threads 4 -exit
 PLACED_ODB = build/flow/results/ihp-sg13g2/waterfall_tdm/$(FLOW_VARIANT)/3_3_place_gp.odb
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-ci check-floorplan \
-  flow-image flow-clock-report flow-stage-report flow-eco flow-route-image
+  flow-image flow-clock-report flow-stage-report flow-eco flow-eco-timing flow-route-image
 
 flow-synth:
 	$(ORFS) synth
@@ -60,6 +60,22 @@ flow-eco: flow-final
 	  ECO_SETUP_MARGIN=0.40 ECO_HOLD_MARGIN=0.08 \
 	  openroad -no_init -threads 8 -exit -log $(ECO_LOGS)/6_0_eco.log flow/eco.tcl
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=eco NUM_CORES=8 do-6_report do-gds
+	$(MAKE) --no-print-directory flow-eco-timing
+
+# Second pass of the timing ECO, against sign-off's parasitics of the first pass's
+# routed result (see flow/eco_timing.tcl). The kit is the installed one, and buf_1
+# stays out as in the first pass.
+ECO_TIMING_PARASITICS = $(FLOW_ROOT)/build/signoff/eco_parasitics
+ECO_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+ECO_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+flow-eco-timing:
+	cd $(FLOW_ROOT) && signoff run signoff/waterfall_tdm.toml -D variant=eco --only parasitics -j 4 --out $(ECO_TIMING_PARASITICS)
+	cd $(FLOW_ROOT) && TIMING_LIBERTY=$(ECO_PLATFORM)/lib TIMING_SETRC=$(ECO_PLATFORM)/setRC.tcl \
+	  TIMING_RULES=$(ECO_RULES) TIMING_DONT_USE=sg13g2_buf_1 TIMING_DB=$(ECO_RESULTS)/6_final.odb \
+	  TIMING_PARASITICS=$(ECO_TIMING_PARASITICS)/parasitics TIMING_RESULTS=$(ECO_RESULTS) \
+	  TIMING_SETUP_MARGIN=0.40 TIMING_HOLD_MARGIN=0.08 TIMING_ROUTE_THREADS=4 \
+	  openroad -no_init -threads 4 -exit -log $(ECO_LOGS)/6_0_eco_timing.log flow/eco_timing.tcl
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=eco NUM_CORES=8 do-6_report do-gds
 	$(MAKE) --no-print-directory flow-clock-report FLOW_VARIANT=eco CLOCK_STAGE=6_final CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef
 	$(MAKE) --no-print-directory flow-stage-report FLOW_VARIANT=eco STAGE=6_final STAGE_PARASITICS=$(ECO_RESULTS)/6_final.spef

@@ -1,5 +1,5 @@
-# Procedures that both stages of the kit update share (eco/update.tcl and
-# eco/update_timing.tcl)
+# Procedures of the timing passes on routed databases (flow/eco_timing.tcl and
+# eco/update.tcl)
 
 # Pin shapes of each net, to find the nets that a stage touches
 proc net_signature {net} {

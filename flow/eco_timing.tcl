@@ -1,0 +1,92 @@
+# Timing pass on a routed database against sign-off's own parasitics of it
+# Environment: TIMING_LIBERTY (folder of the kit's Liberty files), TIMING_SETRC,
+# TIMING_RULES (extraction rules), TIMING_DONT_USE (cells kept out), TIMING_DB,
+# TIMING_PARASITICS (sign-off's SPEF of TIMING_DB), TIMING_RESULTS,
+# TIMING_SETUP_MARGIN, TIMING_HOLD_MARGIN, TIMING_ROUTE_THREADS
+#
+# A repair on a routed database estimates the nets that it changes from their
+# global routes, and detailed routing lays them down differently. The release's
+# timing ECO (eco.tcl) read +0.353 ns at the end of its repair on the
+# signoff_base_6 database and sign-off +0.226 ns; the kit update read -0.198 ns
+# after its repair on the signoff_base_3 database and sign-off -2.217 ns. This
+# pass ends both levels' ECOs: it repairs the routed result against sign-off's
+# parasitics of it and routes again only the nets that it changes.
+
+set liberty $::env(TIMING_LIBERTY)
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+
+define_corners slow fast
+read_liberty -corner slow $liberty/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $liberty/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
+read_db $::env(TIMING_DB)
+set ::clock_tree_built 1
+read_sdc constraints/waterfall_tdm.sdc
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source flow/fastroute.tcl
+set_dont_use [concat {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2} $::env(TIMING_DONT_USE)]
+
+# Layer values of the kit, scaled per corner as sign-off reads them
+source flow/eco_common.tcl
+source $::env(TIMING_SETRC)
+scale_rc_for_signoff $::env(TIMING_SETRC)
+
+set block [ord::get_db_block]
+
+remove_fillers
+set masters [instance_masters $block]
+set before [signal_nets $block]
+
+# Unchanged nets keep sign-off's SPEF; the nets that repair changes are estimated
+# from placement. Estimates from global routes stopped repair_design with RSZ-0074
+# on the signoff_base_3 trial, where routes reached one pin of two. Global routing
+# still runs, for the guides of the changed nets.
+global_route
+estimate_parasitics -placement
+read_spef -corner slow $::env(TIMING_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(TIMING_PARASITICS)/fast_1p32V_m40C.spef
+puts [format "Timing pass start: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+puts [format "Timing pass repaired: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+
+# Only new and resized cells move in legalization
+set movable [legalize_changed $block $masters]
+utl::info FLW 730 "$movable new or resized cells legalized"
+
+# Nets whose pins changed, and nets left without a complete route, are routed again
+set after [signal_nets $block]
+set ripped 0
+dict for {name signature} $after {
+  set net [$block findNet $name]
+  set changed [expr {![dict exists $before $name] || [dict get $before $name] ne $signature}]
+  set unrouted [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"}]
+  if {!$changed && !$unrouted} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr ripped
+}
+utl::info FLW 731 "$ripped nets to route again"
+global_route -end_incremental -allow_congestion
+if {[route_with_antennas $::env(TIMING_RESULTS)/timing_pass_route_drc.rpt $::env(TIMING_ROUTE_THREADS)]} {
+  utl::warn FLW 732 "antenna violations remain after the timing pass"
+}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+write_db $::env(TIMING_RESULTS)/6_1_fill.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(TIMING_RULES)
+write_spef $::env(TIMING_RESULTS)/timing_pass_end.spef
+read_spef $::env(TIMING_RESULTS)/timing_pass_end.spef
+puts [format "Timing pass end (nominal rules): slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
