@@ -150,8 +150,13 @@ uncertainty, clock-to-output, setup and 5% OCV:
 0.40 ns for the late kit update (12% more Metal2 to Metal5 capacitance). The
 plan had 0.25 ns, but on the last release database the update cost the
 crossbar's paths to the frame register 0.369 ns and the packer loop 0.284 ns
-(run ``kit_cost_1``). The timing ECO repairs setup to this margin on
-sign-off's parasitics.
+(run ``kit_cost_1``). The timing ECO repairs setup to this margin in two
+passes on the routed database, each against sign-off's parasitics of the
+database that it starts from. The first pass estimates the nets that it
+changes from their global routes, and detailed routing lays them down
+differently, so part of the margin is lost again (+0.353 ns at the end of
+the repair, +0.226 ns at sign-off in ``signoff_base_6``). The second pass
+repairs the first pass's routed result and touches only a few dozen nets.
 
 ============================== ==============================================
 Path                           Budget

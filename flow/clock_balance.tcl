@@ -129,7 +129,9 @@ utl::info FLW 530 "$moved first buffers moved beside their clock gates"
 # between its root and the fifth level, and one buf_16 drove 32 others with
 # 435 ps of slew at their inputs. Where a tap's registers lie far apart, it
 # left leaf nets of up to 550 um. Such a net is split by position into groups
-# of up to 8 loads and 250 um.
+# of up to 8 loads and 250 um. Groups are cut by count along the longer axis,
+# so a group can still reach far (two registers 570 um apart in release 1.0):
+# each new leaf net is checked again.
 set split_master [[ord::get_db] findMaster sg13g2_buf_16]
 set dbu [$block getDbUnitsPerMicron]
 set splits 0
@@ -236,6 +238,12 @@ while {[llength $pending]} {
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
         incr splits
+        if {$registers == [llength $loads]} {
+          lappend pending $copy_net
+        }
+      }
+      if {$registers == [llength $loads]} {
+        lappend pending $net
       }
       continue
     }
@@ -263,6 +271,9 @@ while {[llength $pending]} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr splits
+    if {$registers == [llength $loads]} {
+      lappend pending $split_net
+    }
   }
 }
 if {$splits} {

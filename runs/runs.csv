@@ -52,3 +52,6 @@ update_trial_3,kit update level on the signoff_base_6 database (sign-off of the 
 eco_trial_1,second timing pass of the release ECO on the signoff_base_6 database (sign-off: 28 checks pass; record fails on the new slack),0.408,0.000,0.080,0,0,1250519,56.6,74141,469,0,4415,eco_trial_1.rst
 release_1_0,release level of release 1.0 (commit 5b03afa; the same database as signoff_base_6; SIGNOFF PASS with --release),0.226,0.000,0.058,0,0,1250294,56.6,74130,461,0,4415,release_1_0.rst
 release_1_0_eco,kit-update level of release 1.0 (commit 5b03afa; SIGNOFF PASS with --release),0.123,0.000,0.050,0,0,,,,0,0,0,release_1_0.rst
+cts_trial_1_a,global route: split leaf nets checked again (tree stage +0.311; 1 leaf over 300 um),-0.003,-0.003,-0.021,0,,1248050,56.5,73988,345,0,4417,cts_trial_1.rst
+cts_trial_1_b,clock tree: A with an enable cell for each gate copy (global route congested in the stage report),0.311,0.000,0.049,0,,1246404,56.4,73924,306,0,4420,cts_trial_1.rst
+cts_trial_1_c,clock tree: A with an enable cell for copies 300 um from it,0.311,0.000,0.051,0,,1246208,56.4,73902,304,0,4418,cts_trial_1.rst
