@@ -164,6 +164,11 @@ capacitance raised by 12% where the kit update matters.
        was a window gate's enable (channel 1's ``skid_read[1]`` to its entry
        0 gate), +0.123 ns on sign-off's parasitics of the updated rules.
        The release's own margin was +0.226 ns, under the 0.40 ns kept.
+       Release 1.1 keeps +0.408 ns (``release_1_1``), and the update
+       level on its database (``update_trial_4``) reads +0.204 ns with
+       the packer loop as its worst path. An enable cell for each copy
+       shortened the enable nets but moved the long wires onto that
+       cell's inputs and was left out (``cts_trial_1``).
    * - C2
      - Copies were made per tap, not per region: 122 of 175 stayed in
        their gate's own region, four gates were left with no register,

@@ -268,5 +268,8 @@ ports, pins, outline, logic  as built                   as in the release
 
 The chip must time and verify each level with that level's own models,
 parasitics, netlist and GDS. Both levels are signed off in release 1.0 (run
-release_1_0, commit 5b03afa), and their figures are listed in the project
-overview (waterfall-tdm, section Targets and results).
+release_1_0, commit 5b03afa). Release 1.1 (run release_1_1, commit 1d0ecff)
+keeps its ports, pins, outline and logic and adds 0.18 ns of setup margin at
+the release level through a second timing ECO pass; its release level is
+signed off, and its kit-update level is not yet. The figures are listed in
+the project overview (waterfall-tdm, section Targets and results).

@@ -55,3 +55,5 @@ release_1_0_eco,kit-update level of release 1.0 (commit 5b03afa; SIGNOFF PASS wi
 cts_trial_1_a,global route: split leaf nets checked again (tree stage +0.311; 1 leaf over 300 um),-0.003,-0.003,-0.021,0,,1248050,56.5,73988,345,0,4417,cts_trial_1.rst
 cts_trial_1_b,clock tree: A with an enable cell for each gate copy (global route congested in the stage report),0.311,0.000,0.049,0,,1246404,56.4,73924,306,0,4420,cts_trial_1.rst
 cts_trial_1_c,clock tree: A with an enable cell for copies 300 um from it,0.311,0.000,0.051,0,,1246208,56.4,73902,304,0,4418,cts_trial_1.rst
+update_trial_4,kit update level on the release 1.1 database (sign-off of the level: SIGNOFF PASS with 31 checks),0.204,0.000,0.050,0,0,,,,0,0,0,update_trial_4.rst
+release_1_1,release level of release 1.1 (commit 1d0ecff; SIGNOFF PASS with --record and 29 checks),0.408,0.000,0.080,0,0,1250519,56.6,74141,469,0,4415,release_1_1.rst
