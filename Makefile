@@ -53,9 +53,10 @@ signoff: flow-eco
 	  $(MAKE) --no-print-directory views views-check views-cases VIEWS_LEVEL=release || s=1; \
 	  exit $$s ) > $(BUILD)/signoff/release.log 2>&1 & release=$$!; \
 	( s=0; \
-	  $(MAKE) --no-print-directory -f eco/kit.mk kit-cases flow-update || s=1; \
+	  $(MAKE) --no-print-directory -f eco/kit.mk flow-update || s=1; \
 	  $(MAKE) --no-print-directory -f eco/kit.mk signoff-update SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || s=1; \
 	  $(MAKE) --no-print-directory views views-check VIEWS_LEVEL=eco || s=1; \
+	  $(MAKE) --no-print-directory -f eco/kit.mk kit-cases || s=1; \
 	  exit $$s ) > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
 	wait $$release || status=1; \
 	echo "== release level (build/signoff/release.log)"; cat $(BUILD)/signoff/release.log; \
@@ -69,9 +70,9 @@ signoff: flow-eco
 release:
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release_full \
+	signoff run $(CONFIG) -j 7 --release --out $(BUILD)/signoff/release_full \
 	  > $(BUILD)/signoff/release_full.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory -f eco/kit.mk signoff-update SIGNOFF_ARGS=--release \
+	$(MAKE) --no-print-directory -f eco/kit.mk signoff-update SIGNOFF_ARGS=--release UPDATE_SIGNOFF_THREADS=7 \
 	  UPDATE_SIGNOFF_OUT=$(BUILD)/signoff/eco_release \
 	  > $(BUILD)/signoff/release_eco.log 2>&1 & eco=$$!; \
 	wait $$release || status=1; cat $(BUILD)/signoff/release_full.log; \

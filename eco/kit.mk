@@ -47,40 +47,50 @@ kit-cases: kit-update
 	KIT_UPDATE="$(KIT_UPDATE)" KIT_LIBERTY="$(KIT_LIBERTY)" KIT_SETRC=$(KIT_SETRC) KIT_RULES=$(KIT_RULES) \
 	  KIT_RELEASE=$(UPDATE_RELEASE) tests/cases/kit_cases.sh
 
-# The update on the frozen release database, finished by ORFS on the updated kit
+# The update on the frozen release database, then its timing rounds, finished by
+# ORFS on the updated kit. It runs beside the release's sign-off, whose -j 8 and
+# these 6 threads fill the machine.
+UPDATE_THREADS := 6
 flow-update: kit-update $(UPDATE_RELEASE)/6_final.odb
 	mkdir -p $(UPDATE_RESULTS) $(UPDATE_LOGS) $(UPDATE_REPORTS)
 	signoff run $(UPDATE_CONFIG) $(UPDATE_VARS) -D results=$(UPDATE_RELEASE) --only parasitics -j 4 --out $(UPDATE_PARASITICS)
 	UPDATE_BASE=$(UPDATE_RELEASE) UPDATE_KIT=$(KIT_DIR) UPDATE_PARASITICS=$(UPDATE_PARASITICS)/parasitics \
-	  UPDATE_RESULTS=$(UPDATE_RESULTS) UPDATE_SETUP_MARGIN=0.2 UPDATE_HOLD_MARGIN=0.05 UPDATE_ROUTE_THREADS=6 UPDATE_REROUTE=$(UPDATE_REROUTE) \
-	  openroad -no_init -threads 4 -exit -log $(UPDATE_LOGS)/6_0_update.log eco/update.tcl
+	  UPDATE_RESULTS=$(UPDATE_RESULTS) UPDATE_SETUP_MARGIN=0.2 UPDATE_HOLD_MARGIN=0.05 \
+	  UPDATE_ROUTE_THREADS=$(UPDATE_THREADS) UPDATE_REROUTE=$(UPDATE_REROUTE) \
+	  openroad -no_init -threads $(UPDATE_THREADS) -exit -log $(UPDATE_LOGS)/6_0_update.log eco/update.tcl
 	UPDATE_DB=$(UPDATE_RESULTS)/6_1_fill.odb UPDATE_KIT=$(KIT_DIR) \
 	  openroad -no_init -threads 4 -exit -log $(UPDATE_LOGS)/6_0_update_masters.log eco/update_masters.tcl
 	cp $(UPDATE_SDC) $(UPDATE_RESULTS)/6_1_fill.sdc
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath eco/config.mk) UPDATE_KIT=$(abspath $(KIT_DIR)) \
-	  FLOW_VARIANT=update NUM_CORES=4 do-6_report do-gds
 	$(MAKE) --no-print-directory -f eco/kit.mk flow-update-timing
 
-# The update's timing ECO on its own routed database, against sign-off's parasitics
-# of it with the updated rules (see flow/eco_timing.tcl), finished by ORFS again
+# Timing rounds of the update on its own routed database, each against sign-off's
+# parasitics of it with the updated rules (see flow/eco_timing.tcl), until one
+# finds 0.10 ns of setup at slow and 0.02 ns of hold at fast, then ORFS's report,
+# GDS and the clock report on the updated kit
 UPDATE_TIMING_PARASITICS := build/signoff/eco_update_parasitics
+UPDATE_MASTERS = UPDATE_DB=$(UPDATE_RESULTS)/6_1_fill.odb UPDATE_KIT=$(KIT_DIR) \
+  openroad -no_init -threads 4 -exit -log $(UPDATE_LOGS)/6_0_update_timing_masters.log eco/update_masters.tcl
 flow-update-timing: kit-update
-	signoff run $(UPDATE_CONFIG) $(UPDATE_VARS) -D results=$(UPDATE_RESULTS) --only parasitics -j 4 --out $(UPDATE_TIMING_PARASITICS)
-	TIMING_LIBERTY=$(KIT_DIR)/lib TIMING_SETRC=$(KIT_DIR)/setRC.tcl TIMING_RULES=$(KIT_DIR)/rcx/IHP_rcx_patterns.rules \
+	cp $(UPDATE_RESULTS)/6_1_fill.odb $(UPDATE_RESULTS)/6_final.odb
+	TIMING_LIBERTY=$(KIT_DIR)/lib TIMING_SETRC=$(KIT_DIR)/setRC.tcl \
 	  TIMING_DONT_USE="$$(cat $(KIT_DIR)/withdrawn.txt)" TIMING_DB=$(UPDATE_RESULTS)/6_final.odb \
-	  TIMING_PARASITICS=$(UPDATE_TIMING_PARASITICS)/parasitics TIMING_RESULTS=$(UPDATE_RESULTS) \
-	  TIMING_SETUP_MARGIN=0.2 TIMING_HOLD_MARGIN=0.05 TIMING_ROUTE_THREADS=6 \
-	  openroad -no_init -threads 4 -exit -log $(UPDATE_LOGS)/6_0_update_timing.log flow/eco_timing.tcl
-	UPDATE_DB=$(UPDATE_RESULTS)/6_1_fill.odb UPDATE_KIT=$(KIT_DIR) \
-	  openroad -no_init -threads 4 -exit -log $(UPDATE_LOGS)/6_0_update_timing_masters.log eco/update_masters.tcl
+	  TIMING_RESULTS=$(UPDATE_RESULTS) TIMING_SETUP_MARGIN=0.2 TIMING_HOLD_MARGIN=0.05 \
+	  TIMING_SETUP_TARGET=0.10 TIMING_HOLD_TARGET=0.02 \
+	  TIMING_ROUTE_THREADS=$(UPDATE_THREADS) TIMING_THREADS=$(UPDATE_THREADS) ROUNDS_AFTER="$(UPDATE_MASTERS)" \
+	  flow/timing_rounds.sh 4 $(UPDATE_LOGS)/6_0_update_timing $(UPDATE_TIMING_PARASITICS) \
+	    $(UPDATE_CONFIG) $(UPDATE_VARS) -D results=$(UPDATE_RESULTS)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath eco/config.mk) UPDATE_KIT=$(abspath $(KIT_DIR)) \
-	  FLOW_VARIANT=update NUM_CORES=4 do-6_report do-gds
+	  FLOW_VARIANT=update NUM_CORES=$(UPDATE_THREADS) do-6_report do-gds
+	$(MAKE) --no-print-directory flow-clock-report FLOW_VARIANT=update CLOCK_STAGE=6_final \
+	  CLOCK_SPEF=$(abspath $(UPDATE_RESULTS))/6_final.spef CLOCK_KIT=$(abspath $(KIT_DIR))
 
 # Sign-off of the ECO level, and the withdrawn-cell check. Both run before the target fails.
+# It runs once the release's sign-off beside it is over, so it takes 8 threads.
 UPDATE_SIGNOFF_OUT ?= build/signoff/eco_full
+UPDATE_SIGNOFF_THREADS ?= 8
 signoff-update: kit-update
 	status=0; \
-	signoff run $(UPDATE_CONFIG) $(UPDATE_VARS) -j 4 $(SIGNOFF_ARGS) --out $(UPDATE_SIGNOFF_OUT) || status=1; \
+	signoff run $(UPDATE_CONFIG) $(UPDATE_VARS) -j $(UPDATE_SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(UPDATE_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -f eco/kit.mk withdrawn-check || status=1; \
 	exit $$status
 

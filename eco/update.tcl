@@ -20,8 +20,6 @@ foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
 read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
 read_db $::env(UPDATE_BASE)/6_final.odb
-set ::clock_tree_built 1
-read_sdc constraints/waterfall_tdm.sdc
 source flow/eco_common.tcl
 source $kit/setRC.tcl
 # Nets that repair changes are estimated as sign-off reads them, at maximum RC
@@ -77,6 +75,14 @@ utl::info FLW 711 "$swapped withdrawn buffers and inverters swapped for the next
 # routes, but with routes in memory remove_buffers merges the two nets' routes, and
 # the routes miss a pin on 24 nets, some of them at delay cells (GRT-0703).
 estimate_parasitics -placement
+read_spef -corner slow $::env(UPDATE_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(UPDATE_PARASITICS)/fast_1p32V_m40C.spef
+# The port budgets count from the register nearest the mean clock arrival, so
+# the constraints are read once sign-off's parasitics are in, as sign-off
+# reads them.
+set ::clock_tree_built 1
+read_sdc constraints/waterfall_tdm.sdc
+# Output loads reach the parasitic networks only when these are read again
 read_spef -corner slow $::env(UPDATE_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(UPDATE_PARASITICS)/fast_1p32V_m40C.spef
 puts [format "Update swapped: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
@@ -151,11 +157,3 @@ check_placement
 global_connect
 utl::info FLW 717 "withdrawn cells after the update: [census $block $withdrawn]"
 write_db $::env(UPDATE_RESULTS)/6_1_fill.odb
-
-# Extraction changes the router's patches, so it comes after the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx/IHP_rcx_patterns.rules
-write_spef $::env(UPDATE_RESULTS)/update_end.spef
-read_spef $::env(UPDATE_RESULTS)/update_end.spef
-puts [format "Update end: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
-  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]

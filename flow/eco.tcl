@@ -10,8 +10,6 @@ read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
 read_db $::env(ECO_BASE)/6_final.odb
-set ::clock_tree_built 1
-read_sdc constraints/waterfall_tdm.sdc
 source $platform/setRC.tcl
 # Sign-off times setup on maximum RC, the extraction rules' capacitance times
 # 1.12, and hold on minimum RC, times 0.88. Nets that repair changes are
@@ -79,6 +77,14 @@ set before [signal_nets $block]
 # changes are estimated from these routes.
 global_route
 estimate_parasitics -global_routing
+read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+# The port budgets count from the register nearest the mean clock arrival, so
+# the constraints are read once sign-off's parasitics are in, as sign-off
+# reads them.
+set ::clock_tree_built 1
+read_sdc constraints/waterfall_tdm.sdc
+# Output loads reach the parasitic networks only when these are read again
 read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 puts [format "ECO start: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
@@ -233,11 +239,3 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 706 "$renamed port nets given their port's name"
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
-
-# Extraction changes the router's patches, so it comes after the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(ECO_RESULTS)/eco_end.spef
-read_spef $::env(ECO_RESULTS)/eco_end.spef
-puts [format "ECO end (nominal extraction rules): slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
-  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]

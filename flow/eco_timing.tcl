@@ -1,17 +1,16 @@
 # Timing pass on a routed database against sign-off's own parasitics of it
 # Environment: TIMING_LIBERTY (folder of the kit's Liberty files), TIMING_SETRC,
-# TIMING_RULES (extraction rules), TIMING_DONT_USE (cells kept out), TIMING_DB,
+# TIMING_DONT_USE (cells kept out), TIMING_DB,
 # TIMING_PARASITICS (sign-off's SPEF of TIMING_DB), TIMING_RESULTS,
-# TIMING_SETUP_MARGIN, TIMING_HOLD_MARGIN, TIMING_ROUTE_THREADS
+# TIMING_SETUP_MARGIN, TIMING_HOLD_MARGIN (repair margins), TIMING_SETUP_TARGET,
+# TIMING_HOLD_TARGET (slack at which the pass changes nothing),
+# TIMING_REPAIR (0: measure only), TIMING_ROUTE_THREADS
 #
-# A repair on a routed database estimates the nets that it changes from their
-# global routes, and detailed routing lays them down differently. The release's
-# timing ECO (eco.tcl) read +0.353 ns at the end of its repair on the
-# signoff_base_6 database and sign-off +0.226 ns; the kit update read -0.198 ns
-# after its repair on the signoff_base_3 database and sign-off -2.217 ns. This
-# pass ends both levels' ECOs: it repairs the routed result against sign-off's
-# parasitics of it and routes again only the nets that it changes.
-
+# A repair on a routed database estimates the nets that it changes from
+# placement, and detailed routing lays them down differently, so
+# flow/timing_rounds.sh runs this pass in rounds, each on sign-off's SPEF of the
+# last routed result, until a round finds the targets met. The verdict goes to
+# timing_pass.status in TIMING_RESULTS: met, repaired or missed.
 set liberty $::env(TIMING_LIBERTY)
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
 
@@ -21,8 +20,6 @@ read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast $liberty/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
 read_db $::env(TIMING_DB)
-set ::clock_tree_built 1
-read_sdc constraints/waterfall_tdm.sdc
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source flow/fastroute.tcl
@@ -41,14 +38,47 @@ set before [signal_nets $block]
 
 # Unchanged nets keep sign-off's SPEF; the nets that repair changes are estimated
 # from placement. Estimates from global routes stopped repair_design with RSZ-0074
-# on the signoff_base_3 trial, where routes reached one pin of two. Global routing
-# still runs, for the guides of the changed nets.
+# on the signoff_base_3 trial, where routes reached one pin of two.
+estimate_parasitics -placement
+read_spef -corner slow $::env(TIMING_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(TIMING_PARASITICS)/fast_1p32V_m40C.spef
+
+# The port budgets count from the register nearest the mean clock arrival, so
+# the constraints are read once sign-off's parasitics are in, as sign-off
+# reads them.
+set ::clock_tree_built 1
+read_sdc constraints/waterfall_tdm.sdc
+# Output loads reach the parasitic networks only when these are read again
+read_spef -corner slow $::env(TIMING_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(TIMING_PARASITICS)/fast_1p32V_m40C.spef
+
+set setup [worst_slack -corner slow -max]
+set hold [worst_slack -corner fast -min]
+puts [format "Timing pass start: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns, %d slew and %d capacitance misses" \
+  $setup [total_negative_slack -corner slow -max] $hold \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set status_file [open $::env(TIMING_RESULTS)/timing_pass.status w]
+if {$setup >= $::env(TIMING_SETUP_TARGET) && $hold >= $::env(TIMING_HOLD_TARGET)} {
+  puts $status_file met
+  close $status_file
+  utl::info FLW 734 "targets met: setup $::env(TIMING_SETUP_TARGET) ns, hold $::env(TIMING_HOLD_TARGET) ns"
+  exit
+}
+if {!$::env(TIMING_REPAIR)} {
+  puts $status_file missed
+  close $status_file
+  utl::warn FLW 735 "targets missed in the last round: setup $::env(TIMING_SETUP_TARGET) ns, hold $::env(TIMING_HOLD_TARGET) ns"
+  exit
+}
+puts $status_file repaired
+close $status_file
+
+# Global routing gives the guides of the nets that repair changes. The
+# parasitics are set up again after it, as above.
 global_route
 estimate_parasitics -placement
 read_spef -corner slow $::env(TIMING_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(TIMING_PARASITICS)/fast_1p32V_m40C.spef
-puts [format "Timing pass start: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
-  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -verbose
@@ -83,10 +113,3 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 global_connect
 write_db $::env(TIMING_RESULTS)/6_1_fill.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(TIMING_RULES)
-write_spef $::env(TIMING_RESULTS)/timing_pass_end.spef
-read_spef $::env(TIMING_RESULTS)/timing_pass_end.spef
-puts [format "Timing pass end (nominal rules): slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
-  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]

@@ -1,8 +1,12 @@
 # Clock tree figures at the slow and fast corners
 # Environment: CLOCK_DB, CLOCK_SDC, CLOCK_REPORT (output), CLOCK_SPEF (optional,
-# one file for both corners; placement parasitics otherwise)
+# one file for both corners; placement parasitics otherwise), CLOCK_KIT (optional
+# folder with lib/ and setRC.tcl of the updated kit; the installed kit otherwise)
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+if {[info exists ::env(CLOCK_KIT)] && $::env(CLOCK_KIT) ne ""} {
+  set platform $::env(CLOCK_KIT)
+}
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
