@@ -151,10 +151,19 @@ while {[llength $pending]} {
         incr registers
         continue
       }
+      # The tree builder's dummy loads drive nothing and end the net as a register
+      # does. Counted as a buffer, one kept a 404 um leaf from being checked again
+      # after its split (below the copy of channel 7's input data gate in the south
+      # corridor).
+      set drives 0
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
+          set drives 1
         }
+      }
+      if {!$drives} {
+        incr registers
       }
     }
   }
@@ -292,13 +301,66 @@ foreach inst [$block getInsts] {
   dict set taps [$inst getName] [list $inst $leaves]
 }
 
-# Rounds until the tap means lie within half a pad: the first with an assumed
-# pad delay, the second with the one measured on the first, the later ones for
-# what legalization moved. Pads go in at their tap and are legalized after
-# each round.
+# Trunk buffers as a tree, from the clock root down to the tap and SRAM buffers
+proc trunk_tree {inst tree} {
+  set children {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clock_* [$load getName]] || [$load findITerm X] eq "NULL"} continue
+    lappend children $load
+    if {![string match clock_tap_* [$load getName]] && ![string match clock_sram_* [$load getName]]} {
+      set tree [trunk_tree $load $tree]
+    }
+  }
+  dict set tree $inst $children
+  return $tree
+}
+
+proc fewest_pads {tree needs inst} {
+  if {[dict exists $needs [$inst getName]]} {
+    return [dict get $needs [$inst getName]]
+  }
+  if {![dict exists $tree $inst]} {
+    return 0
+  }
+  set fewest ""
+  foreach child [dict get $tree $inst] {
+    set child_pads [fewest_pads $tree $needs $child]
+    if {$fewest eq "" || $child_pads < $fewest} {
+      set fewest $child_pads
+    }
+  }
+  if {$fewest eq ""} {
+    return 0
+  }
+  return $fewest
+}
+
+# Each buffer of the trunk gets the pads that every tap and SRAM below it needs,
+# less those above it, so a pad is shared wherever the taps' needs allow
+proc share_pads {tree needs inst above} {
+  set count [expr {[fewest_pads $tree $needs $inst] - $above}]
+  if {$count > 0} {
+    pad_before $inst $count
+  }
+  if {[dict exists $tree $inst]} {
+    foreach child [dict get $tree $inst] {
+      share_pads $tree $needs $child [expr {$above + max($count, 0)}]
+    }
+  }
+}
+
+# Rounds until the tap means lie within half a pad, or no closer than before:
+# the first with an assumed pad delay, the second with the one measured on the
+# first, the later ones for what legalization moved. In the first round the pads go into the trunk as
+# high as the taps below allow, so that the paths between taps share them and
+# lose less to on-chip variation; in the later ones they go in at the tap. Pads
+# are legalized after each round.
 set pad_delay 0.09
 set added [dict create]
 set before [dict create]
+set clock_root [$block findInst clock_root]
+set tree [trunk_tree $clock_root [dict create]]
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   worst_slack -max
@@ -319,9 +381,16 @@ for {set round 0} {$round < 6} {incr round} {
   set before $means
   set added [dict create]
   set target [tcl::mathfunc::max {*}[dict values $means]]
-  if {$round >= 2 && $target - [tcl::mathfunc::min {*}[dict values $means]] < 0.5 * $pad_delay} {
+  set spread [expr {$target - [tcl::mathfunc::min {*}[dict values $means]]}]
+  utl::info FLW 549 [format "round %d: tap means %.3f ns apart, the latest at %.3f ns" $round $spread $target]
+  # Legalization moves the pads of each round by a few microns, which leaves
+  # about 0.1 ns between the tap means. Rounds that no longer narrow that only
+  # raise every tap with the latest one (0.05 ns a round in cts_trial_2).
+  if {$round >= 2 && ($spread < 0.5 * $pad_delay || $spread > 0.8 * $last_spread)} {
     break
   }
+  set last_spread $spread
+  set needs [dict create]
   dict for {name mean} $means {
     # The first round fills only 70% of the gap, since legalization spreads a
     # long chain and each pad then takes more than the assumed delay. An
@@ -333,10 +402,39 @@ for {set round 0} {$round < 6} {incr round} {
     }
     utl::info FLW 532 [format "round %d: %s at %.3f ns, %.3f ns before the latest, %d pads" \
       $round $name $mean [expr {$target - $mean}] $count]
+    dict set needs $name [expr {max($count, 0)}]
     if {$count > 0} {
-      pad_before [lindex [dict get $taps $name] 0] $count
       dict set added $name $count
+      if {$round > 0} {
+        pad_before [lindex [dict get $taps $name] 0] $count
+      }
     }
+  }
+  if {$round == 0} {
+    # An SRAM buffer shares the trunk with its corridor's taps, and its
+    # registers will arrive near the latest tap once padded
+    foreach sram [$block getInsts] {
+      if {![[$sram getMaster] isBlock]} continue
+      foreach iterm [[[$sram findITerm A_CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      set arrival [slow_arrival [sta_name $sram]/A_CLK]
+      dict set needs [$buffer getName] [expr {max(0, int(0.7 * ($target - $sram_lead - $arrival) / $pad_delay))}]
+    }
+    share_pads $tree $needs $clock_root 0
+    set shared 0
+    set total 0
+    dict for {name count} $needs {
+      incr total $count
+    }
+    foreach inst [$block getInsts] {
+      if {[string match clock_*_pad_* [$inst getName]]} {
+        incr shared
+      }
+    }
+    utl::info FLW 548 "round 0: $shared pads, shared in the trunk, in place of $total at the taps and SRAM buffers"
   }
   detailed_placement
 }

@@ -2,11 +2,12 @@
 
 # The SRAM columns take the middle of the die, so the tree builder's own branch
 # points would land on them. We lay the trunk by hand along the south band, up the
-# west strip and the east region, and into the two corridors, with a repeater
-# every 250 um. Each region gets one tap for its free registers and one for its
-# clock gates, and the tree builder then builds only below the taps. Every SRAM
-# gets a buffer of its own at its clock pins, fed from its corridor's trunk node.
-# clock_balance.tcl pads the taps and the SRAM buffers after the tree is built.
+# west strip and the east region to the corridors, and in a small tree to the
+# bands of each strip, with a repeater every 250 um. Each region gets one tap for
+# its free registers and one for its clock gates, and the tree builder then
+# builds only below the taps. Every SRAM gets a buffer of its own at its clock
+# pins, fed from its corridor's trunk node. clock_balance.tcl pads the trunk, the
+# taps and the SRAM buffers after the tree is built.
 source [file join $::env(WATERFALL_FLOW_DIR) scan_trace.tcl]
 source [file join $::env(WATERFALL_FLOW_DIR) ring_cells.tcl]
 
@@ -259,9 +260,11 @@ foreach iterm [$clock_net getITerms] {
 
 # Trunk
 # The root sits at the clk pin. Runs go west and east along the south band to the
-# spines, and the spines climb the west strip and the east region, stopping at
-# each band and corridor. A stop feeds its taps and, at a corridor, the run into
-# that corridor's column.
+# foot of each side. From there a spine climbs to each corridor of that side and
+# runs along the corridor to its tap. The four band taps of the side hang on a
+# tree of their own from the foot: up to the middle of the core, then to the
+# quarter points and on to the bands, so that they arrive together and can share
+# the pads in front of that tree.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [micron [$pin_box xMin]]
 set south_y [expr {$core_y0 + 20.0}]
@@ -273,33 +276,47 @@ foreach iterm [$clock_net getITerms] {
 }
 
 set feeds [dict create]
+set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
 foreach side {west east} spine_x [list $west_x $east_x] {
-  set net [trunk_run clock_${side}_south $root_net [list $pin_x $south_y] [list $spine_x $south_y]]
+  set foot [trunk_run clock_${side}_south $root_net [list $pin_x $south_y] [list $spine_x $south_y]]
+
+  # Spine through the corridors
   set stops {}
   dict for {tap point} $taps {
     lassign $point x y zone
-    if {$zone eq $side} {
-      lappend stops [list $y $tap]
-    } elseif {$zone eq "corridor" && [string match *_$side $tap]} {
+    if {$zone eq "corridor" && [string match *_$side $tap]} {
       lappend stops [list $y $tap]
     }
   }
+  set net $foot
   set y $south_y
   foreach stop [lsort -real -index 0 $stops] {
     lassign $stop stop_y tap
     set net [trunk_run clock_${side}_$tap $net [list $spine_x $y] [list $spine_x $stop_y]]
     set y $stop_y
     lassign [dict get $taps $tap] tap_x tap_y
-    if {[lindex [dict get $taps $tap] 2] eq "corridor"} {
-      dict set feeds $tap [trunk_run clock_${tap}_run $net [list $spine_x $stop_y] [list $tap_x $tap_y]]
-    } else {
-      dict set feeds $tap $net
+    dict set feeds $tap [trunk_run clock_${tap}_run $net [list $spine_x $stop_y] [list $tap_x $tap_y]]
+  }
+
+  # Band tree
+  set middle [trunk_run clock_${side}_middle $foot [list $spine_x $south_y] [list $spine_x $middle_y]]
+  foreach half {0 1} {
+    set quarter_y [expr {$core_y0 + (2 * $half + 1) * $band}]
+    set quarter [trunk_run clock_${side}_quarter_$half $middle [list $spine_x $middle_y] [list $spine_x $quarter_y]]
+    foreach index [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+      lassign [dict get $taps ${side}_$index] tap_x tap_y
+      dict set feeds ${side}_$index [trunk_run clock_${side}_band_$index $quarter [list $spine_x $quarter_y] [list $tap_x $tap_y]]
     }
   }
 }
+# The two ring taps share a run to the point between them
+lassign [dict get $taps ring_west] ring_west_x ring_y
+lassign [dict get $taps ring_east] ring_east_x
+set ring_x [expr {($ring_west_x + $ring_east_x) / 2.0}]
+set ring_net [trunk_run clock_ring $root_net [list $pin_x $south_y] [list $ring_x $ring_y]]
 foreach tap {ring_west ring_east} {
   lassign [dict get $taps $tap] x y
-  dict set feeds $tap [trunk_run clock_$tap $root_net [list $pin_x $south_y] [list $x $y]]
+  dict set feeds $tap [trunk_run clock_$tap $ring_net [list $ring_x $ring_y] [list $x $y]]
 }
 
 # Taps
