@@ -198,15 +198,21 @@ capacitance raised by 12% where the kit update matters.
        -0.031 ns of hold at fast where repair had left +0.050 ns.
      - minor
      - The stage and clock reports read the constraints after the
-       parasitics, as the flow's own steps and sign-off do.
-     - ``cts_base_17`` stage report
+       parasitics, as the flow's own steps and sign-off do. The ECO
+       passes on the routed database still read them first, and in a
+       ``make signoff`` of commit 60ade75 the kit update's inputs showed
+       -0.030 ns of hold at sign-off after +0.050 ns in the pass. The passes now read sign-off's SPEF, then
+       the constraints, then the SPEF again, and each ECO ends in rounds
+       that measure sign-off's parasitics of the routed result.
+     - ``cts_base_17`` stage report; the timing rounds' logs
    * - C5
      - The last padding round was never measured, so the tap means kept
        up to 0.17 ns of spread, and skew was 0.306 ns against 0.30.
      - minor
-     - Padding rounds repeat until the tap means lie within half a pad.
-       Taps whose own trees span over 0.25 ns are not narrowed yet.
-     - ``cts_base_17`` balance log and clock report
+     - Padding rounds repeat until the tap means lie within half a pad,
+       or no longer draw closer. Taps whose own trees span over 0.25 ns are
+       not narrowed yet.
+     - ``cts_base_17`` and ``cts_trial_2`` balance logs and clock reports
    * - C6
      - Found by sign-off, not by the review. Gates moved or copied to the
        centroid of their registers shared a site in 17 pairs on tap nets,

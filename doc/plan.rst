@@ -150,13 +150,16 @@ uncertainty, clock-to-output, setup and 5% OCV:
 0.40 ns for the late kit update (12% more Metal2 to Metal5 capacitance). The
 plan had 0.25 ns, but on the last release database the update cost the
 crossbar's paths to the frame register 0.369 ns and the packer loop 0.284 ns
-(run ``kit_cost_1``). The timing ECO repairs setup to this margin in two
-passes on the routed database, each against sign-off's parasitics of the
-database that it starts from. The first pass estimates the nets that it
-changes from their global routes, and detailed routing lays them down
-differently, so part of the margin is lost again (+0.353 ns at the end of
-the repair, +0.226 ns at sign-off in ``signoff_base_6``). The second pass
-repairs the first pass's routed result and touches only a few dozen nets.
+(run ``kit_cost_1``). The timing ECO repairs setup to this margin on the
+routed database against sign-off's parasitics of it. A repair estimates the
+nets that it changes, and detailed routing lays them down differently, so
+part of the margin is lost again (+0.353 ns at the end of the repair,
++0.226 ns at sign-off in ``signoff_base_6``). The ECO therefore goes on in
+rounds (``flow/timing_rounds.sh``): each takes sign-off's parasitics of the
+last routed result, stops when slow setup reads at least 0.40 ns and fast hold
+0.03 ns on them, and otherwise repairs to 0.43 ns and 0.08 ns and routes the
+changed nets again. The kit update ends the same way on its own kit, with
+targets of 0.10 ns and 0.02 ns.
 
 ============================== ==============================================
 Path                           Budget
@@ -259,11 +262,14 @@ taps (``clock_tree_synthesis -clk_nets`` with the tap nets, every gate output
 and ``ring_clk``).
 
 The trunk starts with a buf_8 at the pin. Runs of buf_8 repeaters, one every
-250 um or less, go west and east along the south band to two spines, one in
-the middle of the west strip and one in the middle of the east region. Each
-spine climbs the die and stops at the middle of each quarter of the core
-height and at the two corridors. A run from each corridor stop goes into the
-corridor to the middle of its column. The regions and their taps are:
+250 um or less, go west and east along the south band to the foot of two
+spines, one in the middle of the west strip and one in the middle of the east
+region. Each spine climbs to the two corridors, and a run from each corridor
+stop goes into the corridor to the middle of its column. The four band taps
+of a strip hang on a small tree of their own from the foot: up to the middle
+of the core height, out to the quarter points and on to the middle of each
+band, so the four arrive together. The two ring taps share one run from the
+pin. The regions and their taps are:
 
 ============================= ====== ==================================================
 Region                        Taps   Registers
@@ -289,12 +295,17 @@ run ``cts_base_17``).
 Every tap's tree comes out with its own insertion delay, which depends on the
 trunk length and on the tree below. After the tree, ``flow/clock_balance.tcl``
 measures the mean arrival of the registers below each tap at the slow corner
-with placement parasitics, and puts buf_2 pads in front of each earlier tap
-until it matches the latest. This takes three rounds, each followed by
-legalization: the first with an assumed pad delay of 0.09 ns, the second with
-the pad delay measured on the first, and the third for what legalization
-moved. The clock buffers and gates are then held in place, so that timing
-repair and legalization after the tree move only the logic.
+with placement parasitics, and puts buf_2 pads in front of the earlier taps
+until they match the latest. In the first round each pad goes as high in the
+trunk as all the taps and SRAM buffers below that point allow, for example in
+front of a strip's band tree, so that paths between taps share their pads and
+on-chip variation does not charge them twice. Later rounds pad single taps
+with the pad delay measured on the first and for what legalization moved, and
+stop when the tap means no longer draw closer (about 0.1 ns apart). With the
+band trees this takes 129 pads where the single spine took 329, and 0.33 ns
+less insertion (run ``cts_trial_2``). The clock buffers and gates are then
+held in place, so that timing repair and legalization after the tree move only
+the logic.
 
 The SRAM clock pins run ahead of their corridor registers to cover the
 macro's input hold without delay cells on the inputs. The hold is about

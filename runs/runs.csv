@@ -57,3 +57,10 @@ cts_trial_1_b,clock tree: A with an enable cell for each gate copy (global route
 cts_trial_1_c,clock tree: A with an enable cell for copies 300 um from it,0.311,0.000,0.051,0,,1246208,56.4,73902,304,0,4418,cts_trial_1.rst
 update_trial_4,kit update level on the release 1.1 database (sign-off of the level: SIGNOFF PASS with 31 checks),0.204,0.000,0.050,0,0,,,,0,0,0,update_trial_4.rst
 release_1_1,release level of release 1.1 (commit 1d0ecff; SIGNOFF PASS with --record and 29 checks),0.408,0.000,0.080,0,0,1250519,56.6,74141,469,0,4415,release_1_1.rst
+cts_trial_2_old,tree stage: clock flow of release 1.1 (commit 1d0ecff) on the 27 December placement (skew 0.295; 7 leaves over 300 um; 329 pads),0.311,0.000,0.049,,,1245660,56.4,73864,306,0,4417,cts_trial_2.rst
+cts_trial_2_head,tree stage: clock flow of 60ade75 (skew 0.295; 1 leaf over 300 um; 329 pads),0.311,0.000,0.049,,,1245916,56.4,73869,305,0,4417,cts_trial_2.rst
+cts_trial_2_a,tree stage: pads shared in the trunk (skew 0.292; 299 pads),0.311,0.000,0.051,,,1245562,56.4,73834,300,0,4417,cts_trial_2.rst
+cts_trial_2_b,tree stage: a with band trees and a shared ring run (skew 0.323; 175 pads),0.308,0.000,0.051,,,1244557,56.4,73711,286,0,4417,cts_trial_2.rst
+cts_trial_2_c,tree stage: b with rounds that stop when the spread no longer narrows and dummy loads as leaves (skew 0.249; no leaf over 300 um; 129 pads),0.303,0.000,0.051,,,1244185,56.3,73666,286,0,4417,cts_trial_2.rst
+cts_trial_2_head_grt,global route of cts_trial_2_head (wirelength 6247260 um),-0.003,-0.003,-0.021,0,,1248050,56.5,73988,345,0,4417,cts_trial_2.rst
+cts_trial_2_c_grt,global route of cts_trial_2_c (wirelength 6253603 um; one 443 fF net estimated afresh),-0.713,-1.812,0.037,0,,1246359,56.4,73779,312,0,4417,cts_trial_2.rst
