@@ -113,3 +113,33 @@ ended at +0.053 ns (HEAD +0.027 ns) on the same path set; the stage report
 estimates the rerouted net afresh. The net is the same in both placements,
 and the routed database's timing rounds repair such nets on sign-off's
 parasitics, so the change was taken on.
+
+Endpoints under exceptions
+--------------------------
+
+A ``make signoff`` of 60ade75 failed ``record`` with 6,862
+``excepted_endpoints`` against the 6,860 of release 1.1. We ran
+``signoff run --early`` (ideal clocks) on the placed database and on the
+tree-stage and global-route databases of HEAD and of (a) to (c), and
+compared sign-off's own lists of the endpoints that each exception covers:
+
+==================  =========  ==========  ===============  ===============
+Database            Placed     Tree stage  Global route,    Global route,
+                                           HEAD             (a) to (c)
+==================  =========  ==========  ===============  ===============
+Timed endpoints     43,809     43,917      43,919           43,918
+Excepted endpoints  6,848      6,848       6,852            6,850
+==================  =========  ==========  ===============  ===============
+
+The tree adds 108 endpoints, the enable pins of the 54 clock gate copies in
+each of the two modes, none of them under an exception, and both clock flows
+give the same 6,848. Every endpoint added at global route is an antenna
+diode's input (``ANTENNA_130/A`` in (a) to (c), ``ANTENNA_156/A`` and
+``ANTENNA_5/A`` in HEAD). A diode's pin has no timing arc, so the timer
+makes it an endpoint, and a diode on a net that the reset inputs reach in
+``shift`` mode, where ``test_mode`` passes ``rst_n`` straight to the
+registers, falls under the reset's ``set_max_delay`` and its
+``set_false_path -hold``. Each such diode therefore adds two. The
+exceptions themselves did not change; the count moves with the diodes that
+antenna repair places after each change of the layout, and the release run
+records it.
