@@ -52,17 +52,10 @@ read_sdc constraints/waterfall_tdm.sdc
 read_spef -corner slow $::env(TIMING_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(TIMING_PARASITICS)/fast_1p32V_m40C.spef
 
-# Setup is measured with the test controls held at 0, as in the mission mode.
-# Free, they time scan_en into every clock gate's test enable at the core
-# period, which only the 40 ns shift mode has (one gate's test enable was the
-# worst endpoint of the second round in release_trial_1, at 0.351 ns).
-set test_controls [get_ports {scan_en test_mode}]
-set_case_analysis 0 $test_controls
 set setup [worst_slack -corner slow -max]
-unset_case_analysis $test_controls
 set hold [worst_slack -corner fast -min]
-puts [format "Timing pass start: slow setup WNS %.3f ns (test controls at 0; %.3f ns free) TNS %.3f ns, fast hold WNS %.3f ns, %d slew and %d capacitance misses" \
-  $setup [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] $hold \
+puts [format "Timing pass start: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns, %d slew and %d capacitance misses" \
+  $setup [total_negative_slack -corner slow -max] $hold \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 set status_file [open $::env(TIMING_RESULTS)/timing_pass.status w]
 if {$setup >= $::env(TIMING_SETUP_TARGET) && $hold >= $::env(TIMING_HOLD_TARGET)} {
