@@ -168,7 +168,11 @@ capacitance raised by 12% where the kit update matters.
        level on its database (``update_trial_4``) reads +0.204 ns with
        the packer loop as its worst path. An enable cell for each copy
        shortened the enable nets but moved the long wires onto that
-       cell's inputs and was left out (``cts_trial_1``).
+       cell's inputs and was left out (``cts_trial_1``). On the release
+       1.2 database the updated capacitance alone takes 0.419 ns from the
+       gate enables (0.555 to 0.137 ns) and 0.530 ns from the crossbar to
+       the frame register, and the update level signs off with +0.165 ns
+       (``release_1_2``).
    * - C2
      - Copies were made per tap, not per region: 122 of 175 stayed in
        their gate's own region, four gates were left with no register,

@@ -77,8 +77,8 @@ VSS   15     59.2, then every 150 up to 2,159.2       3.0 and 1,543.0
 ===== ====== ======================================== ========================
 
 The static drop figure assumes that the chip feeds each strap only at its
-two ends (the y positions above). In that case run signoff_base_6 reads
-7.7 mV (0.646%) on VDD and 0.462% on VSS at the workload's 65.76 mW, against
+two ends (the y positions above). In that case run release_1_2 reads
+7.7 mV (0.645%) on VDD and 0.461% on VSS at the workload's 65.33 mW, against
 a limit of 2% of each rail (24 mV at 1.2 V). Both are typical-corner
 estimates. The chip must connect every
 strap of both nets at least at both ends. Feeding a strap at more points
@@ -119,28 +119,29 @@ stable.
 The timing models carry the block's clock insertion delay in their arcs
 from the clock pins. The core clock runs on a trunk of our own from the
 ``clk`` pin to taps in each region of the block (see the plan, section Power,
-clock and scan). The views of the release run signoff_base_6 (commit
-280c0b8) give ``clk`` insertion of 2.216 to 3.477 ns at slow, 1.369 to
-2.192 ns at typical and 0.907 to 1.477 ns at fast, the earliest being the
-SRAM clock pins, which lead their registers by design; sign-off put the mean
-over the registers at 3.304 ns at slow. ``ring_clk`` insertion
-is 0.866 to 0.983 ns at slow, 0.563 to 0.641 ns at typical and 0.387 to
-0.440 ns at fast. The kit-update level will move these figures; the chip
-should take the latency from the views of ``make views``, not from this
-page.
+clock and scan). The release views of run release_1_2 (commit ece19f7)
+give ``clk`` insertion of 1.900 to 3.118 ns at slow, 1.171 to 1.996 ns at
+typical and 0.777 to 1.349 ns at fast, the earliest being the SRAM clock
+pins, which lead their registers by design; sign-off put the mean over the
+registers at 2.943 ns at slow. ``ring_clk`` insertion is 0.855 to 0.978 ns
+at slow, 0.554 to 0.639 ns at typical and 0.380 to 0.439 ns at fast. The
+kit-update level's views read 1.965 to 3.248 ns and 1.208 to 2.059 ns for
+``clk`` at slow and typical, with a mean of 3.022 ns at slow, so the chip
+should take the latency from the views of ``make views`` of its level, not
+from this page.
 
 The models carry no OCV derates. With the block's 5% derates, flat timing
-of signoff_base_6 needed 0.048 to 0.223 ns more input setup and 0.033 to
-0.223 ns more input hold at slow than the model states (0.014 to 0.093 ns at
+of release_1_2 needed 0.156 to 0.196 ns more input setup and hold at slow
+than the model states (0.097 to 0.122 ns at typical, 0.065 to 0.081 ns at
 fast), so the chip must keep that margin at the block's inputs or time the
 block flat. The model has a late clock-to-output arc only, and the early
-arrival lay within 0.8 ps of it.
+arrival lay within 0.2 ps of it.
 
 The port budgets of the interface specification (section Ports) count from
 the mean clock arrival at the block's registers, not from the clock pin, so
 a chip register that talks to the block must be balanced against that
 insertion. Sign-off allows the port registers 0.5 ns from the mean. Run
-signoff_base_6 read 0.123 ns at slow, 0.078 ns at typical and 0.068 ns at
+release_1_2 read 0.150 ns at slow, 0.095 ns at typical and 0.057 ns at
 fast (1.304 ns with the earlier tree in signoff_base_2). Sign-off drives every input with an
 sg13g2_buf_4 and loads every output with 10 fF.
 
@@ -189,9 +190,9 @@ Chains 0 to 6 hold the ``clk`` flops, with lengths that differ by at most one
 flop, and chain 7 holds the ``ring_clk`` flops. No chain mixes clocks, so
 there are no lockup latches, and the SRAMs are not scanned. The chain lengths
 are those of the release netlist. In the shift mode the scan ports have
-10 ns outside the block and every other port 16 ns. In run signoff_base_6 a
+10 ns outside the block and every other port 16 ns. In run release_1_2 a
 shift through all eight chains at 40 ns passed on the final database, and
-hold in the shift mode held +0.058 ns at fast.
+hold in the shift mode held +0.082 ns at fast.
 
 Register ring
 -------------
@@ -267,9 +268,8 @@ ports, pins, outline, logic  as built                   as in the release
 ============================ ========================== ======================
 
 The chip must time and verify each level with that level's own models,
-parasitics, netlist and GDS. Both levels are signed off in release 1.0 (run
-release_1_0, commit 5b03afa). Release 1.1 (run release_1_1, commit 1d0ecff)
-keeps its ports, pins, outline and logic and adds 0.18 ns of setup margin at
-the release level through a second timing ECO pass; its release level is
-signed off, and its kit-update level is not yet. The figures are listed in
-the project overview (waterfall-tdm, section Targets and results).
+parasitics, netlist and GDS. Both levels are signed off in release 1.2 (run
+release_1_2, commit ece19f7), which keeps the ports, pins, outline and logic
+of releases 1.0 and 1.1 and changes the clock trunk, its padding and the
+timing ECO. The figures are listed in the project overview (waterfall-tdm,
+section Targets and results).

@@ -64,3 +64,5 @@ cts_trial_2_b,tree stage: a with band trees and a shared ring run (skew 0.323; 1
 cts_trial_2_c,tree stage: b with rounds that stop when the spread no longer narrows and dummy loads as leaves (skew 0.249; no leaf over 300 um; 129 pads),0.303,0.000,0.051,,,1244185,56.3,73666,286,0,4417,cts_trial_2.rst
 cts_trial_2_head_grt,global route of cts_trial_2_head (wirelength 6247260 um),-0.003,-0.003,-0.021,0,,1248050,56.5,73988,345,0,4417,cts_trial_2.rst
 cts_trial_2_c_grt,global route of cts_trial_2_c (wirelength 6253603 um; one 443 fF net estimated afresh),-0.713,-1.812,0.037,0,,1246359,56.4,73779,312,0,4417,cts_trial_2.rst
+release_1_2,release level of release 1.2 (commit ece19f7; SIGNOFF PASS with --record (29 checks) and --release),0.463,0.000,0.082,0,0,1247273,56.5,73836,343,0,4415,release_1_2.rst
+release_1_2_eco,kit-update level of release 1.2 (commit ece19f7; SIGNOFF PASS with --record (30 checks) and --release),0.165,0.000,0.047,0,0,,,,0,0,0,release_1_2.rst
