@@ -35,7 +35,7 @@ for the release level alone), and each exited with status 0.
 | Target | Specification | Release (`waterfall_tdm`) | Kit update (`waterfall_tdm_eco`) |
 | --- | --- | --- | --- |
 | Setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 8.316 ns, slack >= 0 | +0.463 ns (the packer's `head_ready[6]`, from channel 6's window), +2.859 ns at typical, +3.182 ns at fast | +0.165 ns (channel 7's buffer `occupancy[10]`), +2.806 ns at typical, +3.143 ns at fast, updated rules |
-| Setup margin kept for the kit update | 0.40 ns (plan) | +0.463 ns after three timing rounds on sign-off's parasitics of the routed result | the updated capacitance alone costs the release database 0.530 ns on the crossbar to the frame register, 0.419 ns on the clock gate enables and 0.267 ns on the packer loop (worst slack at slow, `release_1_2`); the level's repair and two rounds close it |
+| Setup margin kept for the kit update | 0.40 ns (plan) | +0.463 ns after three timing rounds on sign-off's parasitics of the routed result | the updated capacitance alone costs the release database 0.530 ns on the crossbar to the frame register, 0.419 ns on the clock gate enables and 0.267 ns on the packer loop (worst slack at slow, `release_1_2`); the update's repair and one further timing round close it |
 | Hold at fast | slack >= 0 | +0.082 ns (+0.155 ns at slow) | +0.047 ns (+0.080 ns at slow) |
 | Withdrawn cells (delay cells, buf_1, inv_1) | none at the kit-update level | the release uses the kit as it stands: 343 delay cells, 4,415 inv_1 | none of 166,982 database instances and none of 73,985 netlist instances (own check); 343 delay cells taken out, 4,415 inv_1 swapped |
 | Registers at ports within the clock mean | 0.5 ns with macros (0.35 ns at the tree stage) | 0.150 ns at slow, 0.095 ns at typical, 0.057 ns at fast; 0.093 ns at the tree stage | 0.167 ns at slow, 0.106 ns at typical, 0.063 ns at fast |
@@ -96,6 +96,11 @@ Open:
 - What the OCV derates cost each path class fell by 0.02 to 0.05 ns with
   the shared pads at the tree stage (`cts_trial_2`), far less than the pad
   chains suggested, because most of the loss lies in the data paths.
+- The SRAM clock lead is set to 1.0 ns at slow at the tree stage, on
+  placement parasitics, and reads 0.91 to 0.95 ns at slow (0.39 to 0.41 ns
+  at fast) on the routed release database. Hold is met at sign-off on
+  every path, the macros' inputs included (worst +0.082 ns at fast, from
+  the `ch_tp` inputs), so the lead was not raised.
 - The kit's TM2.bR deck check is shielded and misses a plain violation, so
   `make layout-check` measures the rule itself.
 - Power at the workload is 65.33 mW at the release level; recovering power
