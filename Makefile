@@ -6,7 +6,7 @@ CONFIG  := signoff/waterfall_tdm.toml
 BUILD   := build
 THREADS ?= 8
 
-.PHONY: all bench mutants coverage early ci ci-own-checks signoff release clean window-depth-count
+.PHONY: all bench mutants coverage early ci ci-own-checks signoff release power-budget clean window-depth-count
 
 all: ci
 
@@ -78,6 +78,24 @@ release:
 	wait $$release || status=1; cat $(BUILD)/signoff/release_full.log; \
 	wait $$eco || status=1; cat $(BUILD)/signoff/release_eco.log; \
 	exit $$status
+
+# Power budget of both levels from sign-off's power tables of make signoff (or, with
+# BUDGET_RUNS="release_full eco_release", of make release). The clock-net loads
+# come from a run of our own on the same database and parasitics.
+BUDGET_RUNS ?= full eco_full
+power-budget:
+	mkdir -p $(BUILD)/power
+	for run in $(BUDGET_RUNS); do \
+	  dir=$(BUILD)/signoff/$$run; kit=; \
+	  case $$run in eco*) kit=$(abspath $(BUILD))/kit;; esac; \
+	  POWER_DB=$$dir/layout/final.odb POWER_PARASITICS=$$dir/parasitics/typ_1p20V_25C.spef POWER_KIT=$$kit \
+	    POWER_ACTIVITY=$$dir/activity/activity.tcl POWER_REPORT=$(BUILD)/power/$$run.tsv \
+	    openroad -no_init -threads 4 -exit -log $(BUILD)/power/$$run.log scripts/flow_power.tcl || exit 1; \
+	  python3 scripts/power_budget.py $$dir/power/instances.tsv --groups $$dir/power/clocks.log \
+	    --clock-nets $(BUILD)/power/$$run.tsv.clock_nets --netlist $$dir/layout/final.v \
+	    --activity $$dir/activity/activity.tcl --bench $$dir/activity/run.log \
+	    --rst $(BUILD)/power/$$run.rst | tee $(BUILD)/power/$$run.txt || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD)/*

@@ -19,7 +19,7 @@ PLACED_ODB = build/flow/results/ihp-sg13g2/waterfall_tdm/$(FLOW_VARIANT)/3_3_pla
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-ci check-floorplan \
   flow-image flow-clock-report flow-stage-report flow-eco flow-eco-timing flow-route-image \
-  flow-routed flow-ocv-loss
+  flow-routed flow-ocv-loss flow-power
 
 flow-synth:
 	$(ORFS) synth
@@ -105,6 +105,17 @@ flow-ocv-loss:
 	done
 	cd $(FLOW_ROOT) && python3 eco/update_cost.py $(OCV_OUT)/derate_0.txt $(OCV_OUT)/derate_1.txt \
 	  --labels "without OCV" "with OCV" | tee $(OCV_OUT)/ocv_loss.md
+
+# Workload power at typical of a stage's database. It is an estimate: the pin
+# activities come from an earlier sign-off run's workload simulation, matched by
+# name, and the timer propagates them to cells that the run did not have.
+POWER_STAGE ?= 4_cts
+POWER_PARASITICS ?= placement
+POWER_ACTIVITY ?= $(FLOW_ROOT)/build/signoff/full/activity/activity.tcl
+flow-power:
+	cd $(FLOW_ROOT) && POWER_DB=$(FLOW_RESULTS)/$(POWER_STAGE).odb POWER_PARASITICS=$(POWER_PARASITICS) \
+	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_REPORT=$(FLOW_REPORTS)/$(POWER_STAGE)_power.tsv \
+	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/$(POWER_STAGE)_power.log scripts/flow_power.tcl
 
 # Routing picture of the final GDS for the run records
 flow-route-image:
