@@ -132,9 +132,10 @@ utl::info FLW 530 "$moved first buffers moved beside their clock gates"
 # of up to 8 loads and 250 um. Groups are cut by count along the longer axis,
 # so a group can still reach far (two registers 570 um apart in release 1.0):
 # each new leaf net is checked again.
-set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
 set dbu [$block getDbUnitsPerMicron]
 set splits 0
+set upsized 0
 set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]]
 while {[llength $pending]} {
   set pending [lassign $pending net]
@@ -251,6 +252,16 @@ while {[llength $pending]} {
           lappend pending $copy_net
         }
       }
+      # The parent net now drives the copies too. Below a clock gate the buffer
+      # that drives it is a buf_8, whose slew there reached 222 ps at slow and made
+      # channel 7's window entries the latest registers on the die (power trial 1).
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"
+            && [[[$iterm getInst] getMaster] getName] ne "sg13g2_buf_16"} {
+          [$iterm getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+          incr upsized
+        }
+      }
       if {$registers == [llength $loads]} {
         lappend pending $net
       }
@@ -288,7 +299,7 @@ while {[llength $pending]} {
 if {$splits} {
   detailed_placement
 }
-utl::info FLW 529 "$splits buffers split clock nets over a fanout of 8 or a reach of 300 um"
+utl::info FLW 529 "$splits buffers split clock nets over a fanout of 8 or a reach of 300 um, $upsized drivers of copied leaves upsized"
 
 # Taps and their registers
 set taps [dict create]
@@ -463,6 +474,65 @@ if {$gate_pads} {
   detailed_placement
 }
 utl::info FLW 539 "$gate_pads pads in front of gates whose registers ran ahead of their tap"
+
+# Leaves
+# With buf_8 and buf_4 in the tree, a leaf's delay follows its load, and a few
+# light leaves ran up to 0.18 ns ahead of their tap's mean (power trial 1). Such
+# a leaf gets pads in front of its buffer.
+proc leaf_buffers {net} {
+  set found {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] findMTerm Q] ne "NULL"} {
+      lappend registers "[sta_name $inst]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[leaf_buffers [$output getNet]]
+      }
+    }
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {[llength $registers] && $driver ne "" && [$driver findITerm A] ne "NULL"
+      && ![string match clock_tap_* [$driver getName]]} {
+    lappend found [list $driver $registers]
+  }
+  return $found
+}
+
+# Every leaf is measured before any pad goes in, so the timer is not updated
+# again after each one.
+estimate_parasitics -placement
+worst_slack -max
+set early_leaves {}
+dict for {name item} $taps {
+  set tap_mean [mean_arrival [lindex $item 1]]
+  foreach leaf [leaf_buffers [[[lindex $item 0] findITerm X] getNet]] {
+    lassign $leaf buffer registers
+    set leaf_mean [mean_arrival $registers]
+    if {$leaf_mean eq "" || $tap_mean - $leaf_mean < 1.5 * $pad_delay} continue
+    lappend early_leaves [list $buffer [expr {int(round(($tap_mean - $leaf_mean) / $pad_delay))}]]
+  }
+}
+set leaf_pads 0
+foreach leaf $early_leaves {
+  lassign $leaf buffer count
+  pad_before $buffer $count
+  incr leaf_pads $count
+}
+if {$leaf_pads} {
+  detailed_placement
+}
+utl::info FLW 550 "$leaf_pads pads in front of leaf buffers whose registers ran ahead of their tap"
 
 # Registers that drive the macro's inputs or capture its outputs
 proc corridor_registers {sram} {

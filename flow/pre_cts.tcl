@@ -1,4 +1,6 @@
-# SRAM clock pins off clk, then our own trunk, and the tree builder below its taps
+# Shared tie cells, SRAM clock pins off clk, then our own trunk, and the tree
+# builder below its taps
+source [file join $::env(WATERFALL_FLOW_DIR) tie_share.tcl]
 
 # The SRAMs are clocked about 0.7 ns ahead of their corridor registers to cover
 # the macro's input hold, so they must not be balanced with the flops. Their clock
@@ -41,7 +43,13 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+# Tree buffers
+# Left to infer its buffers, the builder took buf_16 for every level, 2,380 of
+# them with 3.8 registers each on average, and they drew 21.2 mW of the 24.0 mW
+# clock network at the workload (release 1.2). A leaf of up to 8 registers and
+# 50 um needs no more than buf_4, and the levels above it buf_8.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets [join $tree_nets " "]]
 utl::info FLW 505 "tree builder below [llength $tree_nets] nets"
