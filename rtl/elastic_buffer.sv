@@ -195,10 +195,32 @@ module elastic_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The address, data and mask registers are clocked only in the cycles that
+  // issue an access, since the macro ignores its pins while its enable is low.
+  logic write_clk;
+  logic read_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_any),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issue),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     sram_write_addr <= write_ptr[9:1];
     sram_write_data <= {staging[{head_pair, 1'b1}], staging[{head_pair, 1'b0}]};
     sram_write_mask <= write_mask;
+  end
+
+  always_ff @(posedge read_clk) begin
     sram_read_addr <= read_ptr[9:1];
   end
 
@@ -242,8 +264,9 @@ module elastic_buffer #(
   end
 
   // Read pipeline
-  // rd_data is the capture flop at the macro pins and takes B_DOUT in every cycle with
-  // nothing in front of it, because clock to output leaves no room for a mux.
+  // rd_data is the capture flop at the macro pins, with nothing in front of it,
+  // because clock to output leaves no room for a mux. A clock gate, which sits on
+  // the clock side, lets it take B_DOUT only in the cycle after a read.
   logic [1:0] half_address_stage;
   logic       valid_macro_stage;
   logic [1:0] half_macro_stage;
@@ -264,7 +287,16 @@ module elastic_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (valid_macro_stage),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     rd_data <= sram_read_data;
   end
 

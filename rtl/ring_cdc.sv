@@ -62,14 +62,28 @@ module ring_cdc (
 
   assign events = {bcr_mismatch_event, lost_event, trunc_event};
 
+  // Each counter is clocked only on its events, and its gate is held open during
+  // reset, as the snapshot gate below is.
   for (genvar i = 0; i < 17; i++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        count_clk;
+    logic [11:0] count;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((events[i] && count != 12'hFFF) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
-        counts[i] <= '0;
-      end else if (events[i] && counts[i] != 12'hFFF) begin
-        counts[i] <= counts[i] + 12'd1;
+        count <= '0;
+      end else begin
+        count <= count + 12'd1;
       end
     end
+
+    assign counts[i] = count;
   end
 
   // Core side of the handshake

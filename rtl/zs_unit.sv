@@ -102,14 +102,31 @@ module zs_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 6; i++) begin
-      if (low_survives && base == 3'(i)) begin
-        pkt_hits[16*i +: 16] <= data_q[15:0];
-      end else if (high_survives && base + {2'b0, low_survives} == 3'(i)) begin
-        pkt_hits[16*i +: 16] <= data_q[31:16];
-      end
+  // Hit store
+  // Each slot has a clock gate of its own and is clocked only when a survivor lands
+  // in it, since a free-running store took 4.4 mW at the workload for six loads at
+  // most per crossing.
+  for (genvar i = 0; i < 6; i++) begin : g_slot
+    logic        low_load;
+    logic        high_load;
+    logic        slot_clk;
+    logic [15:0] hit;
+
+    assign low_load = low_survives && (base == 3'(i));
+    assign high_load = high_survives && (base + {2'b0, low_survives} == 3'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (low_load || high_load),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      hit <= low_load ? data_q[15:0] : data_q[31:16];
     end
+
+    assign pkt_hits[16*i +: 16] = hit;
   end
 
   // Trigger and packet
