@@ -478,10 +478,13 @@ utl::info FLW 539 "$gate_pads pads in front of gates whose registers ran ahead o
 # Leaves
 # With buf_8 and buf_4 in the tree, a leaf's delay follows its load, and a few
 # light leaves ran up to 0.18 ns ahead of their tap's mean (power trial 1). Such
-# a leaf gets pads in front of its buffer.
+# a leaf gets pads in front of its buffer, never so many that it passes the mean.
+# A net that also drives buffers or gates is no leaf: a pad there would delay
+# the leaves below it too.
 proc leaf_buffers {net} {
   set found {}
   set registers {}
+  set branches 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -493,8 +496,12 @@ proc leaf_buffers {net} {
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lappend found {*}[leaf_buffers [$output getNet]]
+        incr branches
       }
     }
+  }
+  if {$branches} {
+    return $found
   }
   set driver ""
   foreach iterm [$net getITerms] {
@@ -520,7 +527,7 @@ dict for {name item} $taps {
     lassign $leaf buffer registers
     set leaf_mean [mean_arrival $registers]
     if {$leaf_mean eq "" || $tap_mean - $leaf_mean < 1.5 * $pad_delay} continue
-    lappend early_leaves [list $buffer [expr {int(round(($tap_mean - $leaf_mean) / $pad_delay))}]]
+    lappend early_leaves [list $buffer [expr {int(($tap_mean - $leaf_mean) / $pad_delay)}]]
   }
 }
 set leaf_pads 0
