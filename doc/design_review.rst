@@ -4,8 +4,8 @@ Design review
 Before the RTL was written, the plan was worked through by readers who had
 no part in it, with concrete cases on throughput, limits, error and mode
 changes, and budgets. Each finding below came with a failing case. A second
-reading later added S1. The table keeps what was found, what changed and
-what covers it.
+reading later added S1, and a reading of the clock gates added for power
+added C9. The table keeps what was found, what changed and what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +281,28 @@ capacitance raised by 12% where the kit update matters.
        ring (commit fb472b5), so only the flag's output crosses the die.
      - ``signoff_base_5``: no buffer controller path misses setup at
        sign-off (channel 6 -0.24 ns and channel 5 -0.12 ns before)
+   * - C9
+     - Found by a reading of the clock gates added for power (commit
+       a698e6d), which compared the old and new units at every port in
+       every cycle. A core reset that falls after the macro's read edge and
+       before the capture edge leaves ``rd_data`` at the previous word,
+       where the old RTL took the word just read. ``rd_valid`` is low in
+       both, and the window takes ``rd_data`` only under it, so no pin of
+       the block changes. The same reading notes that a counter leaves
+       reset with its gate open and ``count + 1`` at its input, so its
+       zero after reset rests on reset removal at that edge.
+     - minor
+     - None in the logic. Removal is timed by sign-off in the mission mode,
+       as it was for the working copy's load gate.
+     - the bench's reset runs (``resets_core``, ``resets_both``) and
+       sign-off's recovery and removal checks
+   * - C10
+     - Found in trial, not by the review. With clock gates on the
+       pointers of each buffer as well (not committed), channel 6's
+       occupancy register and its logic were placed at the ring site and
+       along the south edge, up to 2 mm from the channel, and setup at
+       placement stuck at -1.18 ns. The cause was not traced.
+     - serious
+     - The pointers stay on the free clock. Their flops draw 1.8 mW, so
+       their gating would have saved less than that.
+     - ``power_trial_1`` (placement of variant p2)

@@ -237,6 +237,21 @@ the window head pointers, 24 flops and their adders, so the outline stays as
 it is. Any later RTL change needs a reason from a report, a review or a failing
 test, and is listed here with it.
 
+============ ==================================================================
+Commit       Change and reason
+============ ==================================================================
+a698e6d      Clock gates on registers that hold their value: each of the six
+             hit slots of ``zs_unit``, the SRAM port A address, data and mask
+             registers (open on ``write_any``), the port B address register
+             (open on ``read_issue``), the read capture register ``rd_data``
+             (open in the cycle after a read) and each of the 17 event
+             counters of ``ring_cdc`` (open on its event, and during reset).
+             The reason is the workload power budget below: these 1,644 flops
+             were clocked in every cycle and took 9.0 mW. Synthesis then gives
+             50,092 logic cells (52,047 before), since the hold multiplexers go.
+             Bench, coverage and mutants pass with the same survivors.
+============ ==================================================================
+
 Power, clock and scan
 ---------------------
 
@@ -248,8 +263,9 @@ each rail (24 mV at the typical 1.2 V) at the workload's power of about 60
 to 75 mW, and most of the drop sits in the straps and via stacks, not in the
 Metal1 rails.
 
-Clock gates sit per channel on the input data register and on the window,
-FIFO and ring-register load enables, 248 in all.
+Clock gates sit per channel on the input data register, the six hit slots,
+the SRAM port registers and the read capture register, and on the window,
+FIFO, counter and ring-register load enables, 336 in all.
 
 The core clock enters at the south-centre ``clk`` pin, and the SRAM columns
 take the middle 60% of the width. A tree builder's own branch points would
@@ -259,7 +275,10 @@ tree is therefore built in two parts. A trunk of our own
 (``flow/clock_trunk.tcl``) carries the clock to one pair of taps for each
 region where registers sit, and the tree builder then builds only below the
 taps (``clock_tree_synthesis -clk_nets`` with the tap nets, every gate output
-and ``ring_clk``).
+and ``ring_clk``). Below the taps the builder may use only buf_8 and buf_4,
+with buf_4 for the leaf clusters of up to eight registers. Left to choose, it
+took buf_16 at every level, and those 2,380 buffers drew 19.75 mW of the
+24.0 mW clock network at the workload (``runs/power_budget_1.rst``).
 
 The trunk starts with a buf_8 at the pin. Runs of buf_8 repeaters, one every
 250 um or less, go west and east along the south band to the foot of two
@@ -303,7 +322,10 @@ on-chip variation does not charge them twice. Later rounds pad single taps
 with the pad delay measured on the first and for what legalization moved, and
 stop when the tap means no longer draw closer (about 0.1 ns apart). With the
 band trees this takes 129 pads where the single spine took 329, and 0.33 ns
-less insertion (run ``cts_trial_2``). The clock buffers and gates are then
+less insertion (run ``cts_trial_2``). With the smaller buffers a leaf's delay
+follows its load, so a leaf net that drives registers alone and arrives more
+than 1.5 pad delays ahead of its tap's mean gets pads too, never so many that
+it passes the mean. The clock buffers and gates are then
 held in place, so that timing repair and legalization after the tree move only
 the logic.
 
