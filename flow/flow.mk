@@ -19,7 +19,7 @@ PLACED_ODB = build/flow/results/ihp-sg13g2/waterfall_tdm/$(FLOW_VARIANT)/3_3_pla
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-ci check-floorplan \
   flow-image flow-clock-report flow-stage-report flow-eco flow-eco-timing flow-route-image \
-  flow-routed flow-ocv-loss flow-power
+  flow-routed flow-ocv-loss flow-power rtl-activity
 
 flow-synth:
 	$(ORFS) synth
@@ -116,6 +116,13 @@ flow-power:
 	cd $(FLOW_ROOT) && POWER_DB=$(FLOW_RESULTS)/$(POWER_STAGE).odb POWER_PARASITICS=$(POWER_PARASITICS) \
 	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_REPORT=$(FLOW_REPORTS)/$(POWER_STAGE)_power.tsv \
 	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/$(POWER_STAGE)_power.log scripts/flow_power.tcl
+
+# Pin activities of the workload run on the working tree's RTL, named as the stage's
+# netlist names its registers, clock gates and ports, for a netlist that no sign-off
+# run has simulated: make rtl-activity flow-power POWER_ACTIVITY=build/power/rtl_activity.tcl
+RTL_ACTIVITY = $(FLOW_ROOT)/build/power/rtl_activity.tcl
+rtl-activity:
+	cd $(FLOW_ROOT) && scripts/rtl_activity.sh $(FLOW_RESULTS)/$(POWER_STAGE).odb $(RTL_ACTIVITY)
 
 # Routing picture of the final GDS for the run records
 flow-route-image:
