@@ -49,6 +49,8 @@ Tree stage, slow         base        p1          p3          p4          tree
 ======================  ==========  ==========  ==========  ==========  ==========
 Power estimate (mW)      64.7        54.9        55.0        (renamed)   (renamed)
 Clock network (mW)       23.9        14.3        14.4
+Estimate from RTL        73.0                                            57.0
+activity (mW)
 Skew (ns)                0.249       0.349       0.390       0.472       0.396
 Port registers (ns)      0.093       0.073       0.244       0.270       0.129
 Register clock pin       99.4        132.8       132.8       118.1       118.1
@@ -106,6 +108,15 @@ gates of twelve registers. Skew is 0.396 ns against the plan's 0.30 ns at
 this stage. The port registers stay within 0.129 ns of the mean (0.35 ns
 planned, 0.5 ns at sign-off), and hold is met at +0.050 ns.
 
-Not done here: a power figure for the gated RTL at the tree stage, which
-needs a workload simulation of its own netlist; the full run's sign-off
-gives it.
+For the gated RTL the estimate needs activities under the new netlist's
+names. ``make rtl-activity`` (``scripts/rtl_activity.sh``, added after this
+trial) runs the workload on the RTL with a dump and writes the activities of
+every register, clock gate, port and tie cell under the netlist's names, 9,099
+of 9,099 registers and 375 of 375 gates here; the timer spreads them through
+the logic. On release 1.2's final database that estimate reads 73.92 mW
+against sign-off's 65.33 mW: the clock network and the SRAMs agree within
+0.01 mW, and the logic reads 6.8 mW and the registers 1.8 mW high. It serves
+to compare trials. By it the full run's tree stage reads 57.0 mW against
+73.0 mW for release 1.2's tree stage, 16.0 mW less, of which the tree
+buffers account for about 9.8 mW (p1). Sign-off's power check of the full run
+gives the real figure.
