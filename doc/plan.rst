@@ -376,6 +376,49 @@ the ``ring_clk`` flops, so no chain mixes clocks and no lockup latch is
 needed. SRAMs are not scanned. No chain ends on a synchronizer's first
 stage.
 
+Workload power
+--------------
+
+Power is judged at typical on the bench's workload run, with the pin
+activities of its gate-level simulation, as sign-off's power check gives it.
+The block is one of several thousand on the detector, so its power sets the
+supply current and cooling that the system pays for. ``make power-budget``
+splits sign-off's per-instance table of each level into the lines below
+(``scripts/power_budget.py``). Logic carries no unit in its names after
+synthesis, so each gate goes to the unit of the registers that its output
+reaches first.
+
+=========================== ============= =============
+Line (mW)                   Release 1.2   Release 1.3
+=========================== ============= =============
+SRAM macros (8)             4.02          3.91
+Clock trunk and taps        1.78          1.81
+Clock tree buffers          19.75         9.60
+Clock gates                 0.72          0.96
+Register clock pins         1.74          1.09
+Register internal power     21.47         17.20
+Register outputs            1.69          1.78
+Logic                       14.12         13.13
+Leakage                     0.02          0.02
+Total                       65.33         49.49
+=========================== ============= =============
+
+Release 1.2 is run ``release_1_2`` (``runs/power_budget_1.rst``) and release
+1.3 run ``release_1_3``. Two causes stood out in release 1.2. The tree
+builder, left to infer its buffers, had used buf_16 at every level, so its
+2,380 buffers drew nearly a third of the block's power. And 1,644 flops that
+load a few times per crossing at most (the hit store, the SRAM port registers,
+the read capture register and the event counters) were clocked in every
+cycle, at about 5.2 uW each. The tree now uses buf_8 and buf_4, and those
+flops have clock gates (see RTL freeze), so 84% of the ``clk`` registers sit
+behind a gate, against 64% before.
+
+What is left is mostly inherent. The input data registers take a word in
+every cycle (the channel enable gates them, and every channel is enabled in
+the workload), the crossbar and the frame register switch with the data, and
+the SRAMs are accessed only for staged halfwords and credited reads. The
+kit-update level adds the cost of its larger capacitance and replaced cells.
+
 Sizing
 ------
 
