@@ -404,7 +404,8 @@ Total                       65.33         49.49
 =========================== ============= =============
 
 Release 1.2 is run ``release_1_2`` (``runs/power_budget_1.rst``) and release
-1.3 run ``release_1_3``. Two causes stood out in release 1.2. The tree
+1.3 run ``release_1_3``. The kit-update level reads 66.83 and 51.04 mW, its
+larger capacitance and replaced cells adding 1.5 mW to each release. Two causes stood out in release 1.2. The tree
 builder, left to infer its buffers, had used buf_16 at every level, so its
 2,380 buffers drew nearly a third of the block's power. And 1,644 flops that
 load a few times per crossing at most (the hit store, the SRAM port registers,

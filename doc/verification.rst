@@ -126,8 +126,9 @@ commit 6783b6b on that run's final database caught every bad input
 ``own-cases`` caught every bad input, the scan-enable case among them
 (``runs/release_1_0.rst``). The same holds for release 1.1
 (``release_1_1``, commit 1d0ecff, ``runs/release_1_1.rst``), and for release
-1.2, where ``make signoff`` ran them itself (``release_1_2``, commit
-ece19f7, ``runs/release_1_2.rst``).
+1.2 and 1.3, where ``make signoff`` ran them itself (``release_1_2``, commit
+ece19f7, ``runs/release_1_2.rst``; ``release_1_3``, commit f370f2b,
+``runs/release_1_3.rst``).
 The scan shift holds the clock-gate test enable at 1, so the gating itself is
 not exercised there, and the SRAM outputs are held at 0 in that run.
 

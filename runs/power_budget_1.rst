@@ -35,6 +35,10 @@ path, which sign-off times through its own macro view.
   register fed by window entries or only by the packer's slot registers is the
   crossbar. Two cells (0.4 uW) reach nothing but antenna diodes.
 
+The script stops, and prints no total, on a missing or short clock-net table,
+a power table cut off within a line or short of the netlist, and a value that
+is not a number; each was tried once.
+
 Budget
 ------
 

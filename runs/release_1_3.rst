@@ -98,11 +98,55 @@ more than 0.13 ns before it (``power_trial_1``). It is 0.396 ns at the tree
 stage against the plan's 0.30 ns. Hold took 443 delay cells (343 in release
 1.2), which the kit update replaces.
 
+Kit-update level (waterfall_tdm_eco)
+------------------------------------
+
+The kit update ran beside the release's sign-off on 6 threads from the frozen
+release database. It swapped 4,211 inv_1 for the next size and took out the
+443 delay cells, then repaired on the updated rules, and its rounds went on
+until sign-off's parasitics showed the level's own targets::
+
+   Update swapped: slow setup WNS -0.139 ns TNS -0.555 ns, fast hold WNS 0.070 ns
+   Update without withdrawn cells: slow setup WNS -0.139 ns TNS -0.555 ns, fast hold WNS -0.091 ns
+   Update repaired: slow setup WNS 0.193 ns TNS 0.000 ns, fast hold WNS 0.050 ns
+   Timing pass start: slow setup WNS 0.092 ns TNS 0.000 ns, fast hold WNS 0.030 ns
+   Timing pass repaired: slow setup WNS 0.212 ns TNS 0.000 ns, fast hold WNS 0.050 ns
+   Timing pass start: slow setup WNS 0.061 ns TNS 0.000 ns, fast hold WNS 0.049 ns
+   Timing pass repaired: slow setup WNS 0.113 ns TNS 0.000 ns, fast hold WNS 0.050 ns
+   Timing pass start: slow setup WNS 0.085 ns TNS 0.000 ns, fast hold WNS 0.049 ns
+   Timing pass repaired: slow setup WNS 0.230 ns TNS 0.000 ns, fast hold WNS 0.050 ns
+   Timing pass start: slow setup WNS 0.230 ns TNS 0.000 ns, fast hold WNS 0.050 ns
+   [INFO FLW-0734] targets met: setup 0.10 ns, hold 0.02 ns
+
+Release 1.2 needed one round. Here each round's routing took back part of
+its repair, so the level took three rounds and its database was ready about
+1 h 45 min after the release's. Its ``signoff run ... --record`` gave
+**SIGNOFF PASS**, 30 checks::
+
+   setup/func/slow_1p08V_125C 0.23009 ns (at least 0), u_packer.current[1]$_DFF_PN0_/Q to u_packer.packet_last[16]$_DFFE_PN0P_/D
+   hold/func/fast_1p32V_m40C 0.049927 ns (at least 0), ch_data[172] to g_channel[5].u_zs.data_q[12]$_DFF_P_/D
+   port_skew/func/slow_1p08V_125C/clk 0.17458 ns (at most 0.5), u_frame_sched.frame_data[1]$_DFF_PN0_/CLK at 3.274, mean 3.1
+   drop/VDD 0.56242 % (at most 2), 6.75 mV at place43996 (255.797, 711.092)
+   SIGNOFF PASS waterfall_tdm_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check found no change of logic, ports, pins, pin order or outline,
+with 746 cells added, 443 removed, 4,218 resized, 1,757 moved and 9,762 nets
+routed again. The withdrawn-cell check found none of 165,636 database and
+65,979 netlist instances. Setup is +2.781 ns at typical and +3.188 ns at
+fast, hold +0.127 ns at slow, port registers 0.103 and 0.064 ns from the mean
+at typical and fast, clock-pin slew 86.7 ps at typical, skew 0.538 ns at slow
+and IR drop 0.374% on VSS. The project's clock report on the updated kit
+reads no leaf over 300 um and an SRAM lead of 0.947 to 1.041 ns at slow and
+0.396 to 0.434 ns at fast.
+
 Power
 -----
 
 Sign-off's power check at typical on the workload run reads **49.49 mW**, 24%
-less than release 1.2's 65.33 mW and 25% less than release 1.1's 65.76 mW.
+less than release 1.2's 65.33 mW and 25% less than release 1.1's 65.76 mW,
+and at the kit-update level **51.04 mW** (release 1.2: 66.83 mW, release 1.1:
+67.61 mW), also 25% less than release 1.1. The targets were 59 mW and 60.85
+mW.
 The budget (``make power-budget`` on the run's tables) before and after:
 
 =================== =========== ===========

@@ -71,3 +71,5 @@ power_trial_1_p3,tree stage: p1 with copied leaves' drivers upsized and a first 
 power_trial_1_p2,placement of the gated RTL with the buffer pointers gated too (setup repair stuck; stopped),-1.181,,,,,,,,,,,,power_trial_1.rst
 power_trial_1_p4,tree stage of the gated RTL with tie cells shared (skew 0.472; renamed netlist so no power estimate),0.313,0.000,0.050,,,1135041,51.4,65516,363,0,4213,,power_trial_1.rst
 power_trial_1_tree,tree stage of the full run release_1_3 (commit f370f2b; skew 0.396),0.321,0.000,0.050,,,1134922,51.4,65506,359,0,4213,,power_trial_1.rst
+release_1_3,release level of release 1.3 (commit f370f2b; SIGNOFF PASS with --record (29 checks) and --release),0.435,0.000,0.081,0,0,1137413,51.5,65668,443,0,4211,49.49,release_1_3.rst
+release_1_3_eco,kit-update level of release 1.3 (commit f370f2b; SIGNOFF PASS with --record (30 checks) and --release),0.230,0.000,0.050,0,0,,,,0,0,0,51.04,release_1_3.rst
