@@ -11,6 +11,12 @@ checkout or its build, and nothing was started by hand in it until both makes
 had ended. Short trials, two reading runs of the RTL and a CI rehearsal ran on
 the machine beside it.
 
+``make signoff`` ran from 22:13 to 02:29 and exited with status 0. ``make
+release`` then ran from 02:30 to 02:45 and exited with status 0: **SIGNOFF
+PASS** with ``--release`` on the release level (30 checks) and on the
+kit-update level (31 checks), each with the record's 19 of 19 figures
+matched.
+
 Stage times
 -----------
 
@@ -173,3 +179,9 @@ workload is 0.312 for the hit slots, 0.223 for the SRAM write registers,
 0.193 for the read address, 0.194 for the read capture and 0.019 for the
 event counters. ``zs_unit`` went from 10.50 to 9.02 mW, the buffer
 controller from 7.23 to 4.94 mW and ``ring_cdc`` from 1.24 to 0.22 mW.
+
+Not checked in this run: the tree-stage skew target of the plan, which the
+run misses (0.396 ns against 0.30 ns; see above), and the power of a
+workload other than the bench's ``test=workload``. CI rehearsals of the flow
+(``.ci/run`` with an empty home) passed on commits f370f2b and 7dbf12e while
+the run went on.
