@@ -19,7 +19,8 @@ PLACED_ODB = build/flow/results/ihp-sg13g2/waterfall_tdm/$(FLOW_VARIANT)/3_3_pla
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-ci check-floorplan \
   flow-image flow-clock-report flow-stage-report flow-eco flow-eco-timing flow-route-image \
-  flow-routed flow-ocv-loss flow-power rtl-activity
+  flow-routed flow-ocv-loss flow-power rtl-activity flow-gate-report \
+  flow-exception-endpoints
 
 flow-synth:
 	$(ORFS) synth
@@ -136,6 +137,29 @@ flow-clock-report:
 	cd $(FLOW_ROOT) && CLOCK_DB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=constraints/waterfall_tdm.sdc \
 	  CLOCK_REPORT=$(FLOW_REPORTS)/$(CLOCK_STAGE)_clock.rpt CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_KIT=$(CLOCK_KIT) \
 	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/$(CLOCK_STAGE)_clock.log scripts/flow_clock_report.tcl
+
+# Clock figures per gate group and the delay cells by their ends, of a stage's
+# database. GATE_UPDATED_SETRC adds the enable slack with the kit update's
+# capacitance (placement parasitics only; make -f eco/kit.mk kit-update writes it).
+GATE_STAGE ?= 4_cts
+GATE_SPEF ?=
+GATE_UPDATED_SETRC ?=
+flow-gate-report:
+	cd $(FLOW_ROOT) && GATE_DB=$(FLOW_RESULTS)/$(GATE_STAGE).odb GATE_REPORT=$(FLOW_REPORTS)/$(GATE_STAGE)_gates.tsv \
+	  GATE_SPEF=$(GATE_SPEF) GATE_UPDATED_SETRC=$(GATE_UPDATED_SETRC) \
+	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/$(GATE_STAGE)_gates.log scripts/flow_gate_report.tcl
+	cd $(FLOW_ROOT) && python3 scripts/flow_gate_summary.py $(FLOW_REPORTS)/$(GATE_STAGE)_gates.tsv \
+	  | tee $(FLOW_REPORTS)/$(GATE_STAGE)_gates.txt
+
+# Endpoints under each timing exception of one mode, as sign-off counts them, on a
+# stage's database
+EXCEPTION_STAGE ?= 6_final
+EXCEPTION_MODE ?= shift
+flow-exception-endpoints:
+	cd $(FLOW_ROOT) && EXCEPTION_DB=$(FLOW_RESULTS)/$(EXCEPTION_STAGE).odb EXCEPTION_SDC=constraints/$(EXCEPTION_MODE).sdc \
+	  EXCEPTION_REPORT=$(FLOW_REPORTS)/$(EXCEPTION_STAGE)_exceptions_$(EXCEPTION_MODE).txt \
+	  openroad -no_init -threads 2 -exit -log $(FLOW_LOGS)/$(EXCEPTION_STAGE)_exceptions_$(EXCEPTION_MODE).log \
+	  scripts/flow_exception_endpoints.tcl
 
 # Slow setup, fast hold and size of a stage's database with the tree's clocks
 STAGE ?= 4_cts
