@@ -79,14 +79,16 @@ read_spef -corner slow $::env(UPDATE_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(UPDATE_PARASITICS)/fast_1p32V_m40C.spef
 # The port budgets count from the register nearest the mean clock arrival, so
 # the constraints are read once sign-off's parasitics are in, as sign-off
-# reads them.
+# reads them. Each mode is timed under its own case analysis.
 set ::clock_tree_built 1
-read_sdc constraints/waterfall_tdm.sdc
+source flow/eco_modes.tcl
+timing_mode func
 # Output loads reach the parasitic networks only when these are read again
 read_spef -corner slow $::env(UPDATE_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(UPDATE_PARASITICS)/fast_1p32V_m40C.spef
-puts [format "Update swapped: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
-  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+timing_figures "Update swapped"
+timing_mode shift
+timing_figures "Update swapped"
 
 # Delay cells out, then hold is repaired with the remaining buffers
 remove_buffers {*}[lmap name $delay_cells { sta::find_instance $name }]
@@ -97,8 +99,9 @@ dict for {cell count} $left {
     utl::error FLW 713 "$count instances of withdrawn $cell left in the design"
   }
 }
-puts [format "Update without withdrawn cells: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
-  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+timing_figures "Update without withdrawn cells"
+timing_mode func
+timing_figures "Update without withdrawn cells"
 
 # Repair, with global routing for the guides of the nets that it changes
 # Setup repair keeps every buffer, since a removal merges routes (GRT-0703 above).
@@ -110,8 +113,10 @@ if {!$reroute_all} {
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(UPDATE_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(UPDATE_HOLD_MARGIN) -max_buffer_percent 40 -verbose
-puts [format "Update repaired: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
-  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+repair_shift $::env(UPDATE_SETUP_MARGIN) $::env(UPDATE_HOLD_MARGIN) -max_buffer_percent 40
+timing_figures "Update repaired"
+timing_mode shift
+timing_figures "Update repaired"
 
 # Only new and resized cells move in legalization. Letting every cell move when
 # every net is routed again moved unchanged cells by about 100 um on the

@@ -81,18 +81,27 @@ read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 # The port budgets count from the register nearest the mean clock arrival, so
 # the constraints are read once sign-off's parasitics are in, as sign-off
-# reads them.
+# reads them. Each mode is timed under its own case analysis, shift first, so
+# that repair starts in func.
 set ::clock_tree_built 1
-read_sdc constraints/waterfall_tdm.sdc
+source flow/eco_modes.tcl
+timing_mode shift
 # Output loads reach the parasitic networks only when these are read again
 read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
-puts [format "ECO start: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
-  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+timing_figures "ECO start"
+timing_mode func
+timing_figures "ECO start"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# Buffers stay, so that the enable buffers placed by location in
+# flow/clock_trunk.tcl are not taken back on paths with slack to spare
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_shift $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+timing_figures "ECO repaired"
+timing_mode shift
+timing_figures "ECO repaired"
 
 # SRAM read data buffers
 # Placement left a few B_DOUT capture flops up to 345 um from their pin, which

@@ -9,8 +9,10 @@
 # A repair on a routed database estimates the nets that it changes from
 # placement, and detailed routing lays them down differently, so
 # flow/timing_rounds.sh runs this pass in rounds, each on sign-off's SPEF of the
-# last routed result, until a round finds the targets met. The verdict goes to
-# timing_pass.status in TIMING_RESULTS: met, repaired or missed.
+# last routed result, until a round finds the targets met. Each of the func and
+# shift modes is timed under its own case analysis, as sign-off times it, and the
+# targets hold for both. The verdict goes to timing_pass.status in TIMING_RESULTS:
+# met, repaired or missed.
 set liberty $::env(TIMING_LIBERTY)
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
 
@@ -45,29 +47,37 @@ read_spef -corner fast $::env(TIMING_PARASITICS)/fast_1p32V_m40C.spef
 
 # The port budgets count from the register nearest the mean clock arrival, so
 # the constraints are read once sign-off's parasitics are in, as sign-off
-# reads them.
+# reads them. Shift comes first, so that repair starts in func.
 set ::clock_tree_built 1
-read_sdc constraints/waterfall_tdm.sdc
+source flow/eco_modes.tcl
+timing_mode shift
 # Output loads reach the parasitic networks only when these are read again
 read_spef -corner slow $::env(TIMING_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(TIMING_PARASITICS)/fast_1p32V_m40C.spef
 
-set setup [worst_slack -corner slow -max]
-set hold [worst_slack -corner fast -min]
-puts [format "Timing pass start: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns, %d slew and %d capacitance misses" \
-  $setup [total_negative_slack -corner slow -max] $hold \
+# Both modes against the targets
+set start [dict create shift [timing_figures "Timing pass start"]]
+timing_mode func
+dict set start func [timing_figures "Timing pass start"]
+puts [format "Timing pass start: %d slew and %d capacitance misses" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set met 1
+dict for {mode figures} $start {
+  if {[dict get $figures setup] < $::env(TIMING_SETUP_TARGET) || [dict get $figures hold] < $::env(TIMING_HOLD_TARGET)} {
+    set met 0
+  }
+}
 set status_file [open $::env(TIMING_RESULTS)/timing_pass.status w]
-if {$setup >= $::env(TIMING_SETUP_TARGET) && $hold >= $::env(TIMING_HOLD_TARGET)} {
+if {$met} {
   puts $status_file met
   close $status_file
-  utl::info FLW 734 "targets met: setup $::env(TIMING_SETUP_TARGET) ns, hold $::env(TIMING_HOLD_TARGET) ns"
+  utl::info FLW 734 "targets met in func and shift: setup $::env(TIMING_SETUP_TARGET) ns, hold $::env(TIMING_HOLD_TARGET) ns"
   exit
 }
 if {!$::env(TIMING_REPAIR)} {
   puts $status_file missed
   close $status_file
-  utl::warn FLW 735 "targets missed in the last round: setup $::env(TIMING_SETUP_TARGET) ns, hold $::env(TIMING_HOLD_TARGET) ns"
+  utl::warn FLW 735 "targets missed in func or shift in the last round: setup $::env(TIMING_SETUP_TARGET) ns, hold $::env(TIMING_HOLD_TARGET) ns"
   exit
 }
 puts $status_file repaired
@@ -81,10 +91,14 @@ read_spef -corner slow $::env(TIMING_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(TIMING_PARASITICS)/fast_1p32V_m40C.spef
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -verbose
+# Buffers stay, so that the enable buffers placed by location in
+# flow/clock_trunk.tcl are not taken back on paths with slack to spare
+repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -max_buffer_percent 10 -verbose
-puts [format "Timing pass repaired: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
-  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+repair_shift $::env(TIMING_SETUP_MARGIN) $::env(TIMING_HOLD_MARGIN) -max_buffer_percent 10
+timing_figures "Timing pass repaired"
+timing_mode shift
+timing_figures "Timing pass repaired"
 
 # Only new and resized cells move in legalization
 set movable [legalize_changed $block $masters]

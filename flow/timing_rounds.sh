@@ -1,7 +1,7 @@
 #!/bin/bash
 # Timing rounds of an ECO level: sign-off's parasitics of the routed result, then
-# flow/eco_timing.tcl on them, until a round finds the targets met. The last
-# round only measures.
+# flow/eco_timing.tcl on them, until a round finds the targets met in both the
+# func and the shift mode. The last round only measures.
 # Usage: flow/timing_rounds.sh ROUNDS LOG_PREFIX SIGNOFF_OUT SIGNOFF_ARGS...
 # TIMING_* variables go to flow/eco_timing.tcl; TIMING_THREADS sets its threads,
 # and ROUNDS_AFTER, when set, runs after each round that changed the database.

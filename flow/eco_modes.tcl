@@ -1,0 +1,60 @@
+# Timing modes of the passes on routed databases (flow/eco.tcl, flow/eco_timing.tcl
+# and eco/update.tcl), each read from the mode's own file as sign-off reads it
+
+# Constraints of a mode in place of the last one's
+# read_sdc adds to the constraints in place. The func and shift modes set the
+# same clocks, port delays, case analysis and exceptions with their own values,
+# so reading one over the other replaces every value. The flow mode adds port
+# delays and false paths on the test controls that no mode takes away, so a pass
+# never reads it. The first read comes between two reads of the SPEF.
+proc timing_mode {mode} {
+  set test_value [dict create func 0 shift 1]
+  if {![dict exists $test_value $mode]} {
+    utl::error FLW 740 "no timing mode $mode, only [dict keys $test_value]"
+  }
+  read_sdc constraints/$mode.sdc
+
+  # Check what the mode file left in place
+  foreach port {scan_en test_mode} {
+    set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+    if {$value ne [dict get $test_value $mode]} {
+      utl::error FLW 741 "$mode mode: $port at '$value' rather than [dict get $test_value $mode]"
+    }
+  }
+  set periods {}
+  foreach name {clk ring_clk} {
+    set clock [get_clocks $name]
+    if {![$clock is_propagated]} {
+      utl::error FLW 742 "$mode mode: $name is not propagated; set ::clock_tree_built first"
+    }
+    lappend periods [format "%s %.3f ns" $name [get_property $clock period]]
+  }
+  set ::timing_mode_name $mode
+  utl::info FLW 743 "$mode mode: [join $periods {, }], scan_en and test_mode at [dict get $test_value $mode]"
+}
+
+# Slow setup and fast hold of the mode in place, logged under a label
+proc timing_figures {label} {
+  set figures [dict create \
+    setup [worst_slack -corner slow -max] \
+    total [total_negative_slack -corner slow -max] \
+    hold [worst_slack -corner fast -min]]
+  puts [format "%s (%s): slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" \
+    $label $::timing_mode_name [dict get $figures setup] [dict get $figures total] [dict get $figures hold]]
+  return $figures
+}
+
+# Repair in shift once func is repaired, then func setup again; starts and ends in func
+# Setup repair keeps every buffer here, since a removal in one mode can undo the
+# other mode's hold repair. Hold repair in shift keeps only the setup of shift's
+# 40 ns clocks, so its buffers can cost func setup at the core period.
+proc repair_shift {setup_margin hold_margin args} {
+  set func_setup [worst_slack -corner slow -max]
+  timing_mode shift
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $hold_margin {*}$args -verbose
+  timing_mode func
+  if {[worst_slack -corner slow -max] < $func_setup} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  }
+}
