@@ -4,8 +4,9 @@ Design review
 Before the RTL was written, the plan was worked through by readers who had
 no part in it, with concrete cases on throughput, limits, error and mode
 changes, and budgets. Each finding below came with a failing case. A second
-reading later added S1, and a reading of the clock gates added for power
-added C9. The table keeps what was found, what changed and what covers it.
+reading later added S1, a reading of the clock gates added for power added
+C9, and a reading of the gate structure of release 1.4 before its first
+routed run added C11 to C16. The table keeps what was found, what changed and what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +307,77 @@ capacitance raised by 12% where the kit update matters.
      - The pointers stay on the free clock. Their flops draw 1.8 mW, so
        their gating would have saved less than that.
      - ``power_trial_1`` (placement of variant p2)
+   * - C11
+     - The drive floor in the enable cones (``flow/enable_drive.tcl``) swapped
+       each cell as it walked back from the gates. A swap drops the
+       estimated parasitics of the net that drives the swapped cell, so the
+       next cell back read no wire (net38231 read 137 fF before the swap and
+       0 after). Eleven buf_2 and two inv_1 stayed above 60 fF, one of them
+       on the worst window-entry enable path, and 18 drive-1 cells with no
+       larger size (o21ai_1, nand3_1 and others) were passed over without a
+       word.
+     - minor
+     - Every load is read before any cell changes, and a cell with no larger
+       size gets a buf_4 behind it. The log gives both counts.
+     - ``cts_trial_3`` (t10, t11)
+   * - C12
+     - The leaf cut halved each cluster until a part held 8 registers or
+       fewer within 100 um, about 3.2 per leaf. A skid cluster of 34
+       registers got 10 to 13 leaves, so the clock balance split its
+       buf_8's net and 41 gate groups came out three levels deep. They
+       held the latest registers on the die (+0.147 ns at slow, skid
+       gates of channels 5 and 7), and pads cannot bring a group in.
+     - minor
+     - A part over the count is cut into as many parts as the count needs,
+       and a cluster that still needs more than 8 leaves is cut again and
+       gets another gate copy, so no gate's buf_8 drives more than 8.
+     - ``cts_trial_3`` (t10)
+   * - C13
+     - A copy took its gate's test enable net, which placement had made a
+       local branch of the ``scan_en`` tree. One such branch grew to
+       2,040 um with 12 gates and 1.34 ns of slew, and a buf_2 drove 14
+       loads. The flow mode times ``scan_en`` at the core period, so
+       repair after the tree started at -0.493 ns on a copy's ``SCE`` pin
+       and global routing at -1.148 ns over 103 endpoints, for paths that
+       no sign-off mode has.
+     - minor
+     - Test enables get the same buffers as the enables: a buf_8 beside the
+       driver where the gate pins lie more than 150 um away, and a buf_4
+       for each far group of up to four.
+     - ``cts_trial_3`` (t10) and ``route_trial_10``
+   * - C14
+     - The enable buffers went on every net with two gate pins, and 232 of
+       241 local buf_4 drove a single pin, so a shared enable passed two
+       buffers even where it was short. 63 gates lost more than 0.1 ns of
+       enable slack (all with 4 to 6 ns to spare). The ECO's first setup
+       repair runs with buffer removal and could take the buffers back.
+     - note
+     - Buffers go only where a gate pin lies more than 150 um from the
+       driver, a local buf_4 only for a group beyond that reach, and every
+       setup repair on the routed database keeps its buffers.
+     - ``cts_trial_3`` (t10) and ``route_trial_10``
+   * - C15
+     - A gate, its buf_8 and its leaves sit at their registers' centroid.
+       In the corridor zone, which also takes in the north and south bands
+       and the back gap, a register placed there would pull a cluster's
+       centroid over an SRAM. None lies there today (by reading).
+     - note
+     - A centroid that falls on a macro is replaced by the position of the
+       register nearest to it.
+     - by reading; no centroid fell on a macro in ``cts_trial_3``
+   * - C16
+     - ``scripts/power_budget.py`` counted every clock cell named
+       ``clock_*`` outside splits and copies as trunk, which would have
+       moved about 2.5 mW of gate buf_8 and leaves into the trunk line, and
+       ``scripts/rtl_activity.py`` did not match copy names such as
+       ``u_cell_north_2``.
+     - minor
+     - Both patterns take the new names, and the enable buffers are named
+       ``enable_buffer_*``, outside ``clock_*``.
+     - by reading
+
+The same reading found three things that needed no change. Small clusters
+still run up to 0.09 ns ahead of their tap, just inside the one pad delay at
+which pads begin. Hold in shift mode across copies and taps is no worse than
+in release 1.3 (+0.050 ns, 45 delay cells on ``SCD`` pins against 65). And
+the clock power at the tree stage is unchanged (13.3 mW against 13.4 mW).

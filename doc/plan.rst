@@ -271,14 +271,15 @@ The core clock enters at the south-centre ``clk`` pin, and the SRAM columns
 take the middle 60% of the width. A tree builder's own branch points would
 land on the macros and be legalized away from them, and its taps would hang
 wherever the tree came out (the first routed runs read 1.95 ns of skew). The
-tree is therefore built in two parts. A trunk of our own
+tree is therefore built in three parts. A trunk of our own
 (``flow/clock_trunk.tcl``) carries the clock to one pair of taps for each
 region where registers sit, and the tree builder then builds only below the
-taps (``clock_tree_synthesis -clk_nets`` with the tap nets, every gate output
-and ``ring_clk``). Below the taps the builder may use only buf_8 and buf_4,
+taps (``clock_tree_synthesis -clk_nets`` with the tap nets and the
+``ring_clk`` side). Below the taps the builder may use only buf_8 and buf_4,
 with buf_4 for the leaf clusters of up to eight registers. Left to choose, it
 took buf_16 at every level, and those 2,380 buffers drew 19.75 mW of the
-24.0 mW clock network at the workload (``runs/power_budget_1.rst``).
+24.0 mW clock network at the workload (``runs/power_budget_1.rst``). Below
+each ``clk`` gate the tree is our own again, as described under the taps.
 
 The trunk starts with a buf_8 at the pin. Runs of buf_8 repeaters, one every
 250 um or less, go west and east along the south band to the foot of two
@@ -305,11 +306,32 @@ ring site, two halves         4      ``clk`` side of the register ring
 Each region has one tap for its free registers and one for its clock gates, so
 the gated branches are balanced against the free ones at the tap. A register
 belongs to the nearest tap of its region, and none is reached across an SRAM
-column. A clock gate whose registers lie in more than one region (the west
-strip, each corridor, the east region, the ring site) gets a copy in each
-further region, placed among its registers there and taking the same enables,
-so that no gated leaf net crosses from one region to another (46 copies in
-run ``cts_base_17``).
+column.
+
+Every gated register of ``clk`` sits the same three cells below its tap's
+tree: a clock gate, one buf_8 beside the gate and one buf_4 leaf of up to
+eight registers within 100 um. A gate's registers are grouped by region (the
+west strip, each corridor, the east region, the ring site), and each group is
+cut by position into clusters of at most 64 registers within 450 um of
+half-perimeter, and further until no buf_8 drives more than eight leaves.
+The gate takes the first cluster of its own region, and every other cluster
+gets a copy at its centroid, with the gate's enable and test enable. In
+release 1.3 the builder hung one to three levels below each gate, so a gate
+with a few registers ran 0.19 ns early and a gate whose registers lie along
+an SRAM edge 0.15 ns late (``runs/clock_groups_1.rst``). With clusters too
+small for a gate to drive its leaves itself, the gates' clock pins and the
+tree that feeds them cost 7.3 mW more, and the builder's own subtree below
+each cluster 1.1 to 2.7 mW more (``runs/cts_trial_3.rst``).
+
+An enable or test enable whose gate pins lie more than 150 um from its driver
+gets a buf_8 beside the driver, and each group of up to four pins beyond that
+reach a buf_4 among them. Before repair after the tree, every cell in the
+enable cones that drives more than its floor is upsized (buffers and
+inverters to drive 4 above 60 fF and to drive 8 above 150 fF, logic to
+drive 2 above 40 fF), and a cell with no larger size gets a buf_4 behind it
+(``flow/enable_drive.tcl``). The kit update's 12% of wiring capacitance
+otherwise took 0.465 ns from the gate enables of release 1.3, whose worst
+ran from a drive-1 cell through 96 fF, against the 0.25 ns kept for it.
 
 Every tap's tree comes out with its own insertion delay, which depends on the
 trunk length and on the tree below. After the tree, ``flow/clock_balance.tcl``
@@ -323,9 +345,12 @@ with the pad delay measured on the first and for what legalization moved, and
 stop when the tap means no longer draw closer (about 0.1 ns apart). With the
 band trees this takes 129 pads where the single spine took 329, and 0.33 ns
 less insertion (run ``cts_trial_2``). With the smaller buffers a leaf's delay
-follows its load, so a leaf net that drives registers alone and arrives more
-than 1.5 pad delays ahead of its tap's mean gets pads too, never so many that
-it passes the mean. The clock buffers and gates are then
+follows its load, so a leaf net that drives registers alone, or a gate, that
+arrives more than one pad delay ahead of its tap's mean gets pads too, never
+so many that it passes the mean. A register that the builder hangs on a net
+beside its leaf buffers gets a buf_4 of its own first, since it sits one
+level above its neighbours (three such registers were the earliest on the
+die in ``cts_trial_3``). The clock buffers and gates are then
 held in place, so that timing repair and legalization after the tree move only
 the logic.
 

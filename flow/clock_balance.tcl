@@ -451,8 +451,8 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # Gates
-# A gate with few registers gets a shallow tree or none, so its registers run
-# ahead of the tap. Such a gate gets pads of its own in front of its clock pin.
+# A gate with light leaves runs ahead of its tap. Such a gate gets pads of its
+# own in front of its clock pin, never so many that it passes the mean.
 estimate_parasitics -placement
 worst_slack -max
 set gate_pads 0
@@ -462,8 +462,8 @@ dict for {name item} $taps {
   foreach gate [gates_below [[[lindex $item 0] findITerm X] getNet]] {
     set registers [clock_leaves [[$gate findITerm GCLK] getNet]]
     set gate_mean [mean_arrival $registers]
-    if {$gate_mean eq "" || $tap_mean - $gate_mean < 1.5 * $pad_delay} continue
-    set count [expr {int(round(($tap_mean - $gate_mean) / $pad_delay))}]
+    if {$gate_mean eq "" || $tap_mean - $gate_mean < $pad_delay} continue
+    set count [expr {int(($tap_mean - $gate_mean) / $pad_delay)}]
     if {$count > 0} {
       pad_before $gate $count CLK
       incr gate_pads $count
@@ -474,6 +474,56 @@ if {$gate_pads} {
   detailed_placement
 }
 utl::info FLW 539 "$gate_pads pads in front of gates whose registers ran ahead of their tap"
+
+# Registers beside buffers
+# The tree builder hangs a register now and then on a net that also drives its
+# leaf buffers, one level above its neighbours, and three such registers were
+# the earliest on the die in cts_trial_3 (0.19 ns ahead of the mean). Each gets
+# a buf_4 of its own, and the leaf pads below treat it as a leaf.
+set lone_master [[ord::get_db] findMaster sg13g2_buf_4]
+set lone 0
+set pending {}
+dict for {name item} $taps {
+  lappend pending [[[lindex $item 0] findITerm X] getNet]
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] findMTerm Q] ne "NULL"} {
+      lappend registers $iterm
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+        incr branches
+      }
+    }
+  }
+  if {!$branches} continue
+  foreach iterm $registers {
+    set inst [$iterm getInst]
+    set buffer [odb::dbInst_create $block $lone_master "clock_lone_$lone"]
+    set lone_net [odb::dbNet_create $block "clock_lone_${lone}_clk"]
+    $lone_net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $lone_net
+    $iterm connect $lone_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr lone
+  }
+}
+if {$lone} {
+  detailed_placement
+}
+utl::info FLW 555 "$lone registers beside buffers on a clock net given a buf_4 of their own"
 
 # Leaves
 # With buf_8 and buf_4 in the tree, a leaf's delay follows its load, and a few
@@ -526,7 +576,7 @@ dict for {name item} $taps {
   foreach leaf [leaf_buffers [[[lindex $item 0] findITerm X] getNet]] {
     lassign $leaf buffer registers
     set leaf_mean [mean_arrival $registers]
-    if {$leaf_mean eq "" || $tap_mean - $leaf_mean < 1.5 * $pad_delay} continue
+    if {$leaf_mean eq "" || $tap_mean - $leaf_mean < $pad_delay} continue
     lappend early_leaves [list $buffer [expr {int(($tap_mean - $leaf_mean) / $pad_delay)}]]
   }
 }

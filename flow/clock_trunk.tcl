@@ -178,13 +178,19 @@ proc nearest_tap {taps inst sram_x0 sram_x1} {
   return $best
 }
 
-# A gate for each region
-# A clock gate whose registers lie in more than one region (the west strip,
-# each corridor, the east region, the ring site) gets a copy in each further
-# region, placed among its registers there and taking the same enables, so that
-# no gated leaf net crosses from one region to another. A gate moves to the
-# region that holds most of its registers when none lie in its own, and among
-# the registers that it keeps.
+# Gate copies by cluster
+# In release 1.3 the tree builder hung one to three levels below each clock
+# gate, so gates with a few registers ran 0.19 ns early and gates with
+# registers along an SRAM edge 0.15 ns late, against a tree-stage skew target
+# of 0.30 ns. The tree below a gate is now our own and the same for every
+# gated register: the gate, one buf_8 beside it and one level of buf_4 leaves.
+# A gate's registers are grouped by region (the west strip, each corridor, the
+# east region, the ring site), and each group is cut by position into clusters
+# of at most WATERFALL_GATE_CLUSTER registers within WATERFALL_GATE_REACH um of
+# half-perimeter, and further until a cluster needs no more than 8 leaves of up
+# to 8 registers within WATERFALL_LEAF_REACH um. The gate takes the first
+# cluster of its own region and every other cluster gets a copy, which shares
+# the gate's enable and test enable.
 proc tap_region {taps tap} {
   set zone [lindex [dict get $taps $tap] 2]
   if {$zone eq "corridor"} {
@@ -192,9 +198,83 @@ proc tap_region {taps tap} {
   }
   return $zone
 }
+
+# Load lists cut along the longer side, into as many parts as the count needs,
+# or in halves where only the reach is too long
+proc cut_by_position {members size reach} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] == 1 || ([llength $members] <= $size && $span_x + $span_y <= $reach)} {
+    return [list $members]
+  }
+  set members [lsort -real -index [expr {$span_x >= $span_y ? 1 : 2}] $members]
+  set parts [expr {max(2, int(ceil([llength $members] / double($size))))}]
+  set found {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * [llength $members] / $parts}]
+    set last [expr {($part + 1) * [llength $members] / $parts - 1}]
+    lappend found {*}[cut_by_position [lrange $members $first $last] $size $reach]
+  }
+  return $found
+}
+
+# Clusters whose leaves a gate's buf_8 drives without a split below it
+proc gate_clusters {members} {
+  set found {}
+  foreach cluster [cut_by_position $members $::env(WATERFALL_GATE_CLUSTER) $::env(WATERFALL_GATE_REACH)] {
+    set leaves [cut_by_position $cluster 8 $::env(WATERFALL_LEAF_REACH)]
+    if {[llength $leaves] > 8} {
+      set xs [lmap member $cluster {lindex $member 1}]
+      set ys [lmap member $cluster {lindex $member 2}]
+      set cluster [lsort -real -index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}] $cluster]
+      set half [expr {[llength $cluster] / 2}]
+      lappend found {*}[gate_clusters [lrange $cluster 0 [expr {$half - 1}]]] \
+        {*}[gate_clusters [lrange $cluster $half end]]
+      continue
+    }
+    lappend found [list $cluster $leaves]
+  }
+  return $found
+}
+
+proc centroid {members} {
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 1] / [llength $members]}]
+    set y [expr {$y + [lindex $member 2] / [llength $members]}]
+  }
+  list $x $y
+}
+
+# A cluster's centroid, or its member nearest to it where the centroid falls on a macro
+proc cluster_point {members} {
+  lassign [centroid $members] x y
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+    set members [lsort -real -index 3 [lmap member $members {
+      list {*}[lrange $member 0 2] [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+    }]]
+    return [lrange [lindex $members 0] 1 2]
+  }
+  list $x $y
+}
+
+set ::macro_boxes {}
+foreach sram $srams {
+  set box [$sram getBBox]
+  lappend ::macro_boxes [list [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]]
+}
 set clock_net [[$block findBTerm clk] getNet]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set root_master [[ord::get_db] findMaster sg13g2_buf_8]
 set copies 0
 set moves 0
+set leaves 0
 foreach iterm [$clock_net getITerms] {
   set gate [$iterm getInst]
   if {![$iterm isInputSignal] || ![string match *lgcp* [[$gate getMaster] getName]]} continue
@@ -202,42 +282,127 @@ foreach iterm [$clock_net getITerms] {
   set groups [dict create]
   foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
     if {![$load isInputSignal]} continue
-    dict lappend groups [tap_region $taps [nearest_tap $taps [$load getInst] $sram_x0 $sram_x1]] $load
+    if {[[[$load getInst] getMaster] findMTerm Q] eq "NULL"} {
+      utl::error FLW 552 "[[$load getInst] getName] below [$gate getName] is no register"
+    }
+    lassign [[$load getInst] getLocation] x y
+    dict lappend groups [tap_region $taps [nearest_tap $taps [$load getInst] $sram_x0 $sram_x1]] \
+      [list $load [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
   if {![dict size $groups]} continue
   if {![dict exists $groups $home]} {
     set home [lindex [lsort -integer -decreasing -index 1 [lmap {region loads} $groups {list $region [llength $loads]}]] 0 0]
     incr moves
   }
-  dict for {region loads} $groups {
-    set x 0.0
-    set y 0.0
-    foreach load $loads {
-      lassign [[$load getInst] getLocation] load_x load_y
-      set x [expr {$x + $load_x / double($dbu) / [llength $loads]}]
-      set y [expr {$y + $load_y / double($dbu) / [llength $loads]}]
+  dict for {region members} $groups {
+    set index 0
+    foreach item [gate_clusters $members] {
+      lassign $item cluster leaf_groups
+      if {$region eq $home && $index == 0} {
+        set owner $gate
+      } else {
+        set owner [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_${region}_$index"]
+        foreach pin {GATE SCE} {
+          [$owner findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$owner findITerm CLK] connect $clock_net
+        set gated [odb::dbNet_create $block "[$gate getName]_${region}_${index}_clk"]
+        $gated setSigType CLOCK
+        [$owner findITerm GCLK] connect $gated
+        $owner setPlacementStatus PLACED
+        incr copies
+      }
+      incr index
+      set point [cluster_point $cluster]
+      $owner setLocation {*}[site_location {*}$point]
+
+      set root [odb::dbInst_create $block $root_master "clock_gate_root_$leaves"]
+      set root_net [odb::dbNet_create $block "clock_gate_root_${leaves}_clk"]
+      $root_net setSigType CLOCK
+      [$root findITerm A] connect [[$owner findITerm GCLK] getNet]
+      [$root findITerm X] connect $root_net
+      $root setLocation {*}[site_location {*}$point]
+      $root setPlacementStatus PLACED
+      foreach leaf $leaf_groups {
+        set buffer [odb::dbInst_create $block $leaf_master "clock_leaf_$leaves"]
+        set leaf_net [odb::dbNet_create $block "clock_leaf_${leaves}_clk"]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect $root_net
+        [$buffer findITerm X] connect $leaf_net
+        foreach member $leaf {
+          set load [lindex $member 0]
+          $load disconnect
+          $load connect $leaf_net
+        }
+        $buffer setLocation {*}[site_location {*}[cluster_point $leaf]]
+        $buffer setPlacementStatus PLACED
+        incr leaves
+      }
     }
-    if {$region eq $home} {
-      $gate setLocation {*}[site_location $x $y]
-      continue
-    }
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$region"]
-    foreach pin {GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    [$copy findITerm CLK] connect $clock_net
-    set gated [odb::dbNet_create $block "[$gate getName]_${region}_clk"]
-    [$copy findITerm GCLK] connect $gated
-    foreach load $loads {
-      $load disconnect
-      $load connect $gated
-    }
-    $copy setLocation {*}[site_location $x $y]
-    $copy setPlacementStatus PLACED
-    incr copies
   }
 }
-utl::info FLW 528 "$copies clock gate copies for registers in other regions, $moves gates moved to the region of their registers"
+utl::info FLW 528 "$copies clock gate copies for clusters of up to $::env(WATERFALL_GATE_CLUSTER) registers, $moves gates moved to the region of their registers, $leaves leaf buffers below the gates"
+
+# Enables and test enables
+# Copies share their gate's enable and test enable nets. In release 1.3 a
+# window gate's enable reached its gate from a drive-1 cell over 400 um with
+# 1.45 ns of slew, and the kit update's capacitance alone took 0.465 ns from
+# the gate enables. A net whose gate pins lie more than WATERFALL_ENABLE_REACH
+# um from its driver gets a buf_8 beside the driver for those pins, and pins
+# beyond that reach get a buf_4 for each group of up to four near each other.
+# The test enables are treated the same way, since a copy on its gate's
+# scan_en branch made that branch 2 mm long.
+set enable_buffers 0
+set gate_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  foreach pin {GATE SCE} {
+    dict lappend gate_nets [[[$inst findITerm $pin] getNet] getName] [$inst findITerm $pin]
+  }
+}
+set reach_limit $::env(WATERFALL_ENABLE_REACH)
+dict for {name pins} $gate_nets {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  set driver_x [expr {[[$driver getBBox] xCenter] / double($dbu)}]
+  set driver_y [expr {[[$driver getBBox] yCenter] / double($dbu)}]
+  set located [lmap pin $pins {list $pin [expr {[[$pin getBBox] xCenter] / double($dbu)}] [expr {[[$pin getBBox] yCenter] / double($dbu)}]}]
+  set reach [tcl::mathfunc::max {*}[lmap item $located {expr {abs([lindex $item 1] - $driver_x) + abs([lindex $item 2] - $driver_y)}}]]
+  if {$reach <= $reach_limit} continue
+
+  set buffer [odb::dbInst_create $block $root_master "enable_buffer_$enable_buffers"]
+  set buffered [odb::dbNet_create $block "enable_buffer_${enable_buffers}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $buffer setLocation {*}[site_location $driver_x $driver_y]
+  $buffer setPlacementStatus PLACED
+  incr enable_buffers
+  foreach group [cut_by_position $located 4 $reach_limit] {
+    set target $buffered
+    lassign [centroid $group] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach_limit} {
+      set local [odb::dbInst_create $block $leaf_master "enable_buffer_$enable_buffers"]
+      set target [odb::dbNet_create $block "enable_buffer_${enable_buffers}_net"]
+      [$local findITerm A] connect $buffered
+      [$local findITerm X] connect $target
+      $local setLocation {*}[site_location {*}[cluster_point $group]]
+      $local setPlacementStatus PLACED
+      incr enable_buffers
+    }
+    foreach member $group {
+      set pin [lindex $member 0]
+      $pin disconnect
+      $pin connect $target
+    }
+  }
+}
+utl::info FLW 553 "$enable_buffers buffers for gate enables and test enables over $reach_limit um from their drivers"
 
 # Sinks of clk by tap
 set sinks [dict create]

@@ -90,6 +90,12 @@ export DONT_USE_CELLS += sg13g2_buf_1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
+# Gate copies and their leaves (flow/clock_trunk.tcl)
+export WATERFALL_GATE_CLUSTER ?= 64
+export WATERFALL_GATE_REACH ?= 450
+export WATERFALL_LEAF_REACH ?= 100
+export WATERFALL_ENABLE_REACH ?= 150
+export WATERFALL_ENABLE_FLOOR ?= 60
 export PRE_CTS_TCL = $(WATERFALL_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(WATERFALL_FLOW_DIR)/post_cts.tcl
 export WATERFALL_CTS_SETUP_MARGIN = 0.3

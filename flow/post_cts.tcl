@@ -10,6 +10,8 @@ check_clock_pins "after padding"
 set ::clock_tree_built 1
 source $::env(WATERFALL_SDC)
 estimate_parasitics -placement
+source [file join $::env(WATERFALL_FLOW_DIR) enable_drive.tcl]
+estimate_parasitics -placement
 
 # Setup is repaired to a margin here because global routing reads it about
 # 0.6 ns worse and repairs slowly there, and the release keeps 0.25 ns.

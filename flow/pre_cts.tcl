@@ -34,13 +34,19 @@ source [file join $::env(WATERFALL_FLOW_DIR) clock_trunk.tcl]
 
 # Tree builder arguments
 # With -clk_nets the builder leaves the trunk alone, and builds a tree below a
-# clock gate only where the gate's output is listed, so every gate is. The stock
+# clock gate only where the gate's output is listed. The core clock's gates
+# drive leaves of our own, so only the ring clock's gates are listed. The stock
 # arguments are repeated, since CTS_ARGS replaces them.
 set tree_nets $::clock_tap_nets
 lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
 foreach inst [$block getInsts] {
-  if {[string match *lgcp* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] findMTerm Q] ne "NULL"} {
+      lappend tree_nets [$gated getName]
+      break
+    }
   }
 }
 # Tree buffers

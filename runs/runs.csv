@@ -73,3 +73,11 @@ power_trial_1_p4,tree stage of the gated RTL with tie cells shared (skew 0.472; 
 power_trial_1_tree,tree stage of the full run release_1_3 (commit f370f2b; skew 0.396),0.321,0.000,0.050,,,1134922,51.4,65506,359,0,4213,,power_trial_1.rst
 release_1_3,release level of release 1.3 (commit f370f2b; SIGNOFF PASS with --record (29 checks) and --release),0.435,0.000,0.081,0,0,1137413,51.5,65668,443,0,4211,49.49,release_1_3.rst
 release_1_3_eco,kit-update level of release 1.3 (commit f370f2b; SIGNOFF PASS with --record (30 checks) and --release),0.230,0.000,0.050,0,0,,,,0,0,0,51.04,release_1_3.rst
+cts_trial_3_t1,tree stage on release_1_3's placement (gates drive their own leaves; skew 0.328; power estimate),0.325,0.000,0.051,,,1169290,53.0,67093,309,0,3857,56.2,cts_trial_3.rst
+cts_trial_3_t4,tree stage on release_1_3's placement (builder's subtree below clusters of 64 within 300 um; skew 0.248; power estimate),0.317,0.000,0.051,,,1167178,52.9,66964,325,0,4225,51.6,cts_trial_3.rst
+cts_trial_3_t5,tree stage on release_1_3's placement (builder's subtree below clusters of 64 within 450 um; skew 0.306; power estimate),0.304,0.000,0.051,,,1150188,52.1,66243,334,0,4229,50.0,cts_trial_3.rst
+cts_trial_3_t7,tree stage on release_1_3's placement (buf_8 and buf_4 leaves below each gate; skew 0.278; power estimate),0.404,0.000,0.050,,,1140430,51.6,66357,335,0,3851,48.9,cts_trial_3.rst
+cts_trial_3_t7_grt,global route of t7,0.035,0.000,0.044,0,,1141566,51.7,66443,365,0,3851,,cts_trial_3.rst
+cts_trial_3_t8,tree stage on release_1_3's placement (t7 with the enable drive floor; skew 0.278; power estimate),0.416,0.000,0.050,,,1142036,51.7,66357,335,0,3818,49.0,cts_trial_3.rst
+cts_trial_3_t10,tree stage on release_1_3's placement (t8 after review C11 to C16; skew 0.295; power estimate),0.417,0.000,0.051,,,1146160,51.9,66552,320,0,3815,49.0,cts_trial_3.rst
+cts_trial_3_t12,tree stage on release_1_3's placement (t10 with lone registers buffered; skew 0.208; power estimate),0.407,0.000,0.051,,,1146204,51.9,66555,320,0,3815,49.0,cts_trial_3.rst

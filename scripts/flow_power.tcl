@@ -36,6 +36,24 @@ if {![file exists $::env(POWER_ACTIVITY)]} {
 namespace eval ::so {}
 source $::env(POWER_ACTIVITY)
 
+# Gate copies
+# A copy of a clock gate is named after its gate with a region and an index,
+# and an activity file of a netlist without the copy names only the gate. Left
+# to the timer, a copy's gated clock would toggle with clk, so it takes its
+# gate's activities.
+set copied 0
+foreach inst [get_cells -hierarchical *] {
+  if {![string match *lgcp* [get_property $inst ref_name]]} continue
+  set name [string map {\\ {}} [get_full_name $inst]]
+  if {![regexp {^(.*)_(west|east|north|south|ring)_[0-9]+$} $name -> gate]} continue
+  foreach pin {GCLK GATE} {
+    if {![info exists ::so::activity($gate.$pin)]} continue
+    sta::set_power_pin_activity [get_pins "[get_full_name $inst]/$pin"] {*}$::so::activity($gate.$pin)
+    incr copied
+  }
+}
+utl::info FLW 603 "$copied pins of gate copies take their gate's activities"
+
 # Groups as sign-off's power check draws them: registers, then the cells that
 # drive a clock, then macros and the rest
 set group [dict create]

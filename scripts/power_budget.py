@@ -19,8 +19,8 @@ CYCLES_PER_CROSSING = 3
 PACKET_HALFWORDS = 7  # header and at most six hits
 
 # Trunk runs are named by side (clock_west_*, clock_north_east_run_*), not clock_trunk*;
-# split and copy buffers belong to the leaves.
-TRUNK = re.compile(r"clock_(?!split_|copy_)")
+# split and copy buffers, gate roots and leaves belong to the tree below the taps.
+TRUNK = re.compile(r"clock_(?!split_|copy_|gate_root_|leaf_|lone_)")
 FRAME_DATA = re.compile(r"u_frame_sched\.frame_data\[")
 WINDOW_ENTRY = re.compile(r"g_channel\[\d+\]\.u_window\.g_entry\[")
 UNIT_PATTERNS = [(unit, re.compile(pattern)) for unit, pattern in [
@@ -474,7 +474,8 @@ def build(report, options, budget, units, details, gate_data, srams, bench):
         f"registers stays with frame_sched: {mw(frame_only['all'])} mW.")
     report.paragraph(
         f"Clock network: trunk and taps are the {kinds['trunk']} clock cells named {name('clock_*')} "
-        f"other than {name('clock_split_*')} and {name('clock_copy_*')}: {name('clock_root')}, the "
+        f"other than {name('clock_split_*')}, {name('clock_copy_*')}, {name('clock_gate_root_*')}, {name('clock_lone_*')} and "
+        f"{name('clock_leaf_*')}: {name('clock_root')}, the "
         f"trunk runs by side, {name('clock_tap_*')}, {name('clock_sram_*')}, {name('clock_ring*')} and "
         f"their {name('*_pad_*')} buffers. Tree buffers are the other {kinds['tree']:,} buffers and "
         f"inverters, and clock gates the {kinds['gates']} {CLOCK_GATE}. The switching power of each "

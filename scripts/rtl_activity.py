@@ -15,7 +15,7 @@ OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate\w*|dly\w*)_\d+$")
 CELL_TYPE = re.compile(r"\$_[A-Z0-9_]+_$")
 ASYNC_SET = re.compile(r"\$_(DFFE?|DLATCH)_[NP][NP]1[NP]?_$")
-GATE_CELL = re.compile(r"(.*)\.u_cell(_[a-z]+)?$")
+GATE_CELL = re.compile(r"(.*)\.u_cell(_[a-z]+(?:_\d+)?)?$")
 RANGE = re.compile(r"\[(-?\d+)(?::(-?\d+))?\]$")
 BINARY = str.maketrans("xzXZ", "0000")
 
