@@ -173,7 +173,12 @@ capacitance raised by 12% where the kit update matters.
        1.2 database the updated capacitance alone takes 0.419 ns from the
        gate enables (0.555 to 0.137 ns) and 0.530 ns from the crossbar to
        the frame register, and the update level signs off with +0.165 ns
-       (``release_1_2``).
+       (``release_1_2``), and on release 1.3's 0.465 ns (``clock_groups_1``).
+       Release 1.4's flow gives every far enable and test enable a buf_8 at
+       its driver and a buf_4 for each far group of gates, and holds the
+       enable cones to a drive floor (C11, C14). On the routed trial the
+       class keeps 1.678 ns and loses 0.299 ns (``route_trial_10``), still
+       over 0.25 ns, so the item stays open.
    * - C2
      - Copies were made per tap, not per region: 122 of 175 stayed in
        their gate's own region, four gates were left with no register,

@@ -159,7 +159,13 @@ rounds (``flow/timing_rounds.sh``): each takes sign-off's parasitics of the
 last routed result, stops when slow setup reads at least 0.40 ns and fast hold
 0.03 ns on them, and otherwise repairs to 0.43 ns and 0.08 ns and routes the
 changed nets again. The kit update ends the same way on its own kit, with
-targets of 0.10 ns and 0.02 ns.
+targets of 0.10 ns and 0.02 ns. Each pass times the ``func`` and ``shift``
+modes under their own case analysis, as sign-off does, and repairs ``func``
+first, then ``shift``, then ``func`` setup again if ``shift``'s hold repair
+took from it (``flow/eco_modes.tcl``). A round stops only when both modes
+read the targets. With the test controls free, as the flow mode leaves them,
+the passes had also repaired ``scan_en`` into the gates' test enables at the
+core period, a path that only the 40 ns ``shift`` mode has.
 
 ============================== ==============================================
 Path                           Budget

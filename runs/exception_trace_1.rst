@@ -169,6 +169,22 @@ input of a ``nand2``. Synthesis numbered them afresh: ``_179398_/A1``,
 their inputs. Cells that were only resized (``sdfrbpq_1`` against
 ``sdfrbpq_2``) kept their pin names and do not show in the difference.
 
+The candidate of release 1.4
+----------------------------
+
+``make flow-exception-endpoints`` on the tree stage of ``cts_trial_3``'s
+variant t12, the flow that release 1.4 will run, counts 794 endpoints in
+``func`` and 6,098 in ``shift``, 6,892 in all. Against ``release_1_3``'s
+lists, each reset exception gains five pins and loses eight. The five are
+the enables of the gate copies of the ring's hold and load gates
+(``u_ring_cdc.u_hold_gate.u_cell_ring_1`` to ``_3`` and
+``u_ring_cdc.u_load_gate.u_cell_ring_1`` and ``_2``), which the reset
+reaches in ``shift`` as it reaches their gates. The eight are the antenna
+diodes, which the tree stage does not have yet. The routed trial ``route_trial_10`` counts
+6,922 after its ECO, 794 in ``func`` and 6,128 in ``shift``, as sign-off
+did on the same database. Its routing put 15 antenna diodes on the reset's
+fan-out, against 8 in ``release_1_3``.
+
 What was not checked
 --------------------
 

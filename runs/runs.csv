@@ -81,3 +81,5 @@ cts_trial_3_t7_grt,global route of t7,0.035,0.000,0.044,0,,1141566,51.7,66443,36
 cts_trial_3_t8,tree stage on release_1_3's placement (t7 with the enable drive floor; skew 0.278; power estimate),0.416,0.000,0.050,,,1142036,51.7,66357,335,0,3818,49.0,cts_trial_3.rst
 cts_trial_3_t10,tree stage on release_1_3's placement (t8 after review C11 to C16; skew 0.295; power estimate),0.417,0.000,0.051,,,1146160,51.9,66552,320,0,3815,49.0,cts_trial_3.rst
 cts_trial_3_t12,tree stage on release_1_3's placement (t10 with lone registers buffered; skew 0.208; power estimate),0.407,0.000,0.051,,,1146204,51.9,66555,320,0,3815,49.0,cts_trial_3.rst
+route_trial_10_base,routed base of the committed flow on release_1_3's placement (flow mode; skew 0.405 by the clock report),0.124,0.000,0.031,0,,1146802,51.9,66601,328,0,3815,,route_trial_10.rst
+route_trial_10,release level after the ECO (one timing round; signoff --only timing and power; skew 0.451 by sign-off),0.430,0.000,0.077,0,,1148056,52.0,66690,383,0,3814,49.7,route_trial_10.rst

@@ -32,9 +32,18 @@ gates, and tie cells are shared among nearby pins (`runs/power_trial_1.rst`).
 The RTL is frozen at commit 7a81830, with the clock-gate change of commit
 a698e6d listed under the RTL freeze in the plan. Tree-stage figures come from
 the run's own tree stage, with placement parasitics at slow; those rows say
-so. Main holds the flow of release 1.3; later commits add the estimate from
-RTL activities and documents. The two makes took 4 h 30 min
-together (release 1.2: 4 h 22 min), and each exited with status 0.
+so. The two makes took 4 h 30 min together (release 1.2: 4 h 22 min), and
+each exited with status 0.
+
+Main has moved on from release 1.3 towards release 1.4, which is not signed
+off yet: each clock gate is copied per cluster of its registers and drives
+them through one buf_8 and one level of buf_4 leaves, enables and test
+enables that reach far get buffers placed by location, the enable logic is
+held to a drive floor, and the timing ECO and its rounds time and repair the
+`func` and `shift` modes each under its own case analysis. `make signoff` on
+main builds that candidate, not release 1.3. Its figures so far come from
+trials on release 1.3's placement (`runs/cts_trial_3.rst`,
+`runs/route_trial_10.rst`), listed under Open.
 
 | Target | Specification | Release (`waterfall_tdm`) | Kit update (`waterfall_tdm_eco`) |
 | --- | --- | --- | --- |
@@ -47,7 +56,7 @@ together (release 1.2: 4 h 22 min), and each exited with status 0.
 | Withdrawn cells (delay cells, buf_1, inv_1) | none at the kit-update level | the release uses the kit as it stands: 443 delay cells, 4,211 inv_1 | none of 165,636 database instances and none of 65,979 netlist instances (own check); 443 delay cells taken out, 4,211 inv_1 swapped |
 | Registers at ports within the clock mean | 0.5 ns with macros (0.35 ns at the tree stage) | 0.163 ns at slow, 0.096 ns at typical, 0.060 ns at fast; 0.129 ns at the tree stage | 0.175 ns at slow, 0.103 ns at typical, 0.064 ns at fast |
 | Clock-pin slew at typical | 150 ps (130 ps at the tree stage) | 79.5 ps, none over; 118.1 ps at slow at the tree stage | 86.7 ps, none over |
-| Clock skew over the `clk` registers | 0.30 ns at the tree stage (plan) | **0.396 ns** at slow at the tree stage, missed (see Open); 0.470 ns at slow by sign-off | 0.538 ns at slow by sign-off |
+| Clock skew over the `clk` registers | 0.30 ns at the tree stage (plan) | **0.396 ns** at slow at the tree stage, missed (release 1.4's flow reads 0.208 ns in trial, see Open); 0.470 ns at slow by sign-off | 0.538 ns at slow by sign-off |
 | SRAM clock lead over the corridor registers | 1.0 ns at slow (plan) | 0.92 to 1.02 ns at slow, 0.39 to 0.42 ns at fast (project's clock report of the final database) | 0.95 to 1.04 ns at slow, 0.40 to 0.43 ns at fast (the same report on the updated kit) |
 | Clock leaf wires | none over 300 um (plan) | none over 300 um, the longest 291 um (project's clock report) | none over 300 um, the longest 291 um |
 | Slew, capacitance and fanout, port buffers | Liberty's limits | pass at every corner and mode | pass at every corner and mode, updated Liberty |
@@ -77,10 +86,12 @@ grid and scan hooks, a clock structure of our own (trunk with a tree to each
 strip's bands, taps per region, gate copies, the register ring at its site,
 pads shared in the trunk, tree buffers sized to their loads), the review
 (`doc/design_review.rst`, C1 to C5, with C6 to C8 found by sign-off, C9 by a
-reading of the clock gates and C10 in trial; C7 and C8 closed by the ring
-site of 280c0b8 and the channel flags), a timing ECO on the routed database
+reading of the clock gates, C10 in trial and C11 to C16 by a reading of
+release 1.4's gate structure; C7 and C8 closed by the ring site of 280c0b8
+and the channel flags), a timing ECO on the routed database
 that goes on in rounds until sign-off's parasitics show the plan's 0.40 ns
-of setup margin (`flow/eco.tcl`, `flow/eco_timing.tcl`,
+of setup margin, timing and repairing `func` and `shift` each under its own
+case analysis (`flow/eco.tcl`, `flow/eco_timing.tcl`, `flow/eco_modes.tcl`,
 `flow/timing_rounds.sh`), the kit update by script (`eco/kit_update.py`) and
 its ECO on the frozen release database with rounds of its own on the updated
 kit, the hand-off views of both levels with their read-back check, the
@@ -91,22 +102,29 @@ each).
 
 Open:
 
-- Clock skew at the tree stage is 0.396 ns at slow against the plan's
-  0.30 ns (0.249 ns in release 1.2). With buf_8 and buf_4 a leaf's delay
-  follows its load, and the new gated groups set the extremes: the read
-  capture and SRAM write registers sit below gates whose trees are three
-  levels deep and arrive late, the event counters below gates of twelve
-  registers arrive early. Sign-off has no bar on skew; the port registers
-  stay within 0.163 ns of the mean, and setup and hold are met at every
-  corner. Hold took 443 delay cells, 100 more than release 1.2. Balancing
-  gated branches against the late ones is left for a later release.
-- The review's C1: a gate copy shares its gate's enable net; the kit-update
-  level's repair covers it, as in release 1.2.
-- The timing rounds read setup with the test controls free, so a clock
-  gate's test enable, which sign-off times only in the 40 ns shift mode,
-  is repaired too: the base routed database of `release_1_3` read -0.774 ns
-  on such enables, and the ECO's first pass upsized the scan enable's
-  buffers.
+- Release 1.4 is not made yet. Its flow is on main: gate copies per cluster
+  of registers with one buf_8 and one level of leaves below each gate,
+  buffers placed by location on far enables and test enables, a drive floor
+  in the enable cones, and a timing ECO that times and repairs `func` and
+  `shift` each under its own case analysis. Its `make signoff` and
+  `make release` from a clean checkout have not run. On release 1.3's
+  placement (`runs/cts_trial_3.rst`, `runs/route_trial_10.rst`; trials and
+  a partial sign-off, not signed off) it reads:
+  - skew at the tree stage 0.208 ns at slow against the plan's 0.30 ns
+    (release 1.3: 0.396 ns), and 0.451 ns by sign-off's timing groups
+    (0.470 ns); routing makes one band of the east region late, since the
+    taps are balanced on placement parasitics;
+  - setup +0.430 ns, hold +0.077 ns and 49.7 mW at the workload by
+    `signoff run --only timing,power` (release 1.3: +0.435 ns, +0.081 ns,
+    49.49 mW), with one timing round instead of two;
+  - 383 delay cells after the ECO (443) against a target of 343, missed;
+    291 of them are the input ports' hold, as in release 1.2;
+  - the gate enables lose 0.299 ns to the kit update's capacitance alone
+    (0.465 ns) against the 0.25 ns of review C1, missed, so C1 stays open;
+  - 6,922 endpoints under exceptions (6,898), traced in
+    `runs/exception_trace_1.rst`.
+
+  The kit-update level was not built from the new flow.
 - The estimate from RTL activities (`make rtl-activity`) reads 8.6 mW above
   sign-off on release 1.2, in the logic and registers, so it serves to
   compare trials only.
@@ -131,6 +149,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 | `make bench` | the twelve bench runs on the RTL |
 | `make flow-place`, `make flow-final`, `make flow-eco` | the flow through placement, through routing and GDS, and the timing ECO on the routed database (`make flow-eco-timing` runs its rounds alone) |
 | `make flow-ocv-loss OCV_STAGE=4_cts` | setup slack by path class at slow with and without the OCV derates, on a stage's database |
+| `make flow-gate-report GATE_STAGE=4_cts` | each clock gate's registers, depth, arrival against the clock mean and enable slack (with `GATE_UPDATED_SETRC=build/kit/setRC.tcl`, also with the kit update's capacitance), and the delay cells by the pin they end on |
+| `make flow-exception-endpoints EXCEPTION_MODE=shift` | the endpoints under each timing exception of one mode on the final database, counted as sign-off counts them |
 | `make power-budget` | after `make signoff`, the workload power of both levels split by clock network, registers, logic by unit, SRAMs and leakage, with each gate group's enable duty, into `build/power/` |
 | `make rtl-activity flow-power POWER_STAGE=4_cts POWER_ACTIVITY=build/power/rtl_activity.tcl` | a power estimate of a stage's database with the workload's activities from the RTL (it reads 8.6 mW above sign-off on release 1.2, so it compares trials only) |
 | `make own-checks own-cases` | the own checks on the final database, and each against its bad input |
