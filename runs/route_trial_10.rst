@@ -148,11 +148,29 @@ plan keeps. They are no longer the class that the update hurts most: the
 crossbar to the frame register and the packer loop set the update level's
 repair, as before.
 
+Kit update on the trial
+-----------------------
+
+``make -f eco/kit.mk flow-update`` then ran on the trial's ECO database
+(07:39 to 08:36, 6 threads, beside a CI rehearsal). Its first pass and its
+first timing round on sign-off's parasitics of the updated rules read::
+
+   Update swapped (func): slow setup WNS 0.091 ns TNS 0.000 ns, fast hold WNS 0.077 ns
+   Update without withdrawn cells (func): slow setup WNS 0.091 ns TNS 0.000 ns, fast hold WNS -0.050 ns
+   Update repaired (func): slow setup WNS 0.206 ns TNS 0.000 ns, fast hold WNS 0.050 ns
+   Timing pass start (func): slow setup WNS 0.206 ns TNS 0.000 ns, fast hold WNS 0.034 ns
+   timing round 1 of 4: met
+
+so the level met its targets (0.10 and 0.02 ns) without a repairing round.
+Release 1.3's update needed three repairing rounds and a measuring one, and
+its database came 1 h 45 min after the release's; here it came 57 minutes
+after. Its ORFS report, GDS and sign-off did not run.
+
 What was not checked
 --------------------
 
 Only the timing and power groups of sign-off ran, on the release level.
 Equivalence, gate simulation, structure, crossings, layout, DRC, LVS, IR
 drop and the bench on the netlist did not run on this database, and the kit
-update's level was not built from it. The trial ran once, on release 1.3's
+update's level got its database and first round only. The trial ran once, on release 1.3's
 placement, so its figures are those of one run.

@@ -124,7 +124,9 @@ Open:
   - 6,922 endpoints under exceptions (6,898), traced in
     `runs/exception_trace_1.rst`.
 
-  The kit-update level was not built from the new flow.
+  The kit-update level's ECO on that trial met its targets in its first
+  round (+0.206 ns, +0.034 ns on the updated rules) where release 1.3 needed
+  three repairing rounds; its report, GDS and sign-off did not run.
 - The estimate from RTL activities (`make rtl-activity`) reads 8.6 mW above
   sign-off on release 1.2, in the logic and registers, so it serves to
   compare trials only.
