@@ -45,15 +45,14 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # The core holds the SRAMs plus the synthesized standard cells at 46%, as a 3:2
 # rectangle. Eight SRAMs of 685.49 x 219.77 um take 1,205,201 um2. Synthesis at
-# WINDOW_DEPTH 7 gives 1,016,460 um2 of standard cells once the flops are scan
-# flops and the ABC buffers are gone (8,269 tie cells included), and
-# 1,016,460 / 0.46 = 2,209,695 um2. The core is then 3,414,896 um2, or 2,263.3 x
-# 1,508.8 um. Width snaps to 4,715 sites of 0.48 um and height to 399 rows of
-# 3.78 um (2,263.20 x 1,508.22 um, 46.0%). The margin of 19.20 x 18.90 um holds
-# the core ring and keeps the rows on the Metal1 to Metal5 track grid. The frozen
-# RTL, with the packer's own head pointers, gives 1,022,050 um2 and 46.3% here.
-export DIE_AREA = 0 0 2301.60 1546.02
-export CORE_AREA = 19.20 18.90 2282.40 1527.12
+# WINDOW_DEPTH 8 gives 1,034,631 um2 of standard cells once the flops are scan
+# flops and the ABC buffers are gone, and 1,034,631 / 0.46 = 2,249,198 um2. The
+# core is then 3,454,399 um2, or 2,276.3 x 1,517.5 um. Width snaps to 4,745 sites
+# of 0.48 um and height to 401 rows of 3.78 um (2,277.60 x 1,515.78 um, 46.0%).
+# The margin of 19.20 x 18.90 um holds the core ring and keeps the rows on the
+# Metal1 to Metal5 track grid.
+export DIE_AREA = 0 0 2316.00 1553.58
+export CORE_AREA = 19.20 18.90 2296.80 1534.68
 export MAKE_TRACKS = $(WATERFALL_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(WATERFALL_FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

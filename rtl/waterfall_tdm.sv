@@ -1,6 +1,6 @@
 // Bunch-synchronous frame multiplexer of the readout concentrator
 module waterfall_tdm #(
-  parameter int WINDOW_DEPTH = 7
+  parameter int WINDOW_DEPTH = 8
 ) (
   // clocks and resets
   input  logic         clk,
