@@ -45,14 +45,14 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # The core holds the SRAMs plus the synthesized standard cells at 46%, as a 3:2
 # rectangle. Eight SRAMs of 685.49 x 219.77 um take 1,205,201 um2. Synthesis at
-# WINDOW_DEPTH 8 gives 1,034,631 um2 of standard cells once the flops are scan
-# flops and the ABC buffers are gone, and 1,034,631 / 0.46 = 2,249,198 um2. The
-# core is then 3,454,399 um2, or 2,276.3 x 1,517.5 um. Width snaps to 4,745 sites
-# of 0.48 um and height to 401 rows of 3.78 um (2,277.60 x 1,515.78 um, 46.0%).
+# WINDOW_DEPTH 9 gives 1,076,870 um2 of standard cells once the flops are scan
+# flops and the ABC buffers are gone, and 1,076,870 / 0.46 = 2,341,022 um2. The
+# core is then 3,546,223 um2, or 2,306.4 x 1,537.6 um. Width snaps to 4,805 sites
+# of 0.48 um and height to 407 rows of 3.78 um (2,306.40 x 1,538.46 um, 46.0%).
 # The margin of 19.20 x 18.90 um holds the core ring and keeps the rows on the
 # Metal1 to Metal5 track grid.
-export DIE_AREA = 0 0 2316.00 1553.58
-export CORE_AREA = 19.20 18.90 2296.80 1534.68
+export DIE_AREA = 0 0 2344.80 1576.26
+export CORE_AREA = 19.20 18.90 2325.60 1557.36
 export MAKE_TRACKS = $(WATERFALL_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(WATERFALL_FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

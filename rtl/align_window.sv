@@ -7,7 +7,7 @@
 // case that the packer takes the current head packet in this cycle and once
 // for the case that it keeps it.
 module align_window #(
-  parameter int WINDOW_DEPTH = 8,
+  parameter int WINDOW_DEPTH = 9,
   parameter int SKID_DEPTH = 6
 ) (
   input  logic                            clk,

@@ -6,7 +6,7 @@
 // flag are picked from values its window precomputes for the taken and kept
 // cases, so the loop only adds, compares and selects.
 module packer #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 9
 ) (
   input  logic                              clk,
   input  logic                              rst_n,

@@ -1,6 +1,6 @@
 // Bunch-synchronous frame multiplexer of the readout concentrator
 module waterfall_tdm #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 9
 ) (
   // clocks and resets
   input  logic         clk,

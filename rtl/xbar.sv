@@ -1,6 +1,6 @@
 // Stage B of the data stream: eight slot muxes over all window halfwords
 module xbar #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 9
 ) (
   input  logic [128*WINDOW_DEPTH-1:0]       window_data,
   input  logic [7:0]                        slot_valid,

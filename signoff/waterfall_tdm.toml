@@ -57,24 +57,25 @@ workload = "test=workload,seed=1"
 # The chip's feed points are not known yet. Each TopMetal1 strap is fed only at its
 # two ends, the case that flow/pdn.tcl sizes the straps for.
 sources.VDD = [
-  ["TopMetal1", 134.2, 3.0], ["TopMetal1", 134.2, 1550.6], ["TopMetal1", 284.2, 3.0], ["TopMetal1", 284.2, 1550.6],
-  ["TopMetal1", 434.2, 3.0], ["TopMetal1", 434.2, 1550.6], ["TopMetal1", 584.2, 3.0], ["TopMetal1", 584.2, 1550.6],
-  ["TopMetal1", 734.2, 3.0], ["TopMetal1", 734.2, 1550.6], ["TopMetal1", 884.2, 3.0], ["TopMetal1", 884.2, 1550.6],
-  ["TopMetal1", 1034.2, 3.0], ["TopMetal1", 1034.2, 1550.6], ["TopMetal1", 1184.2, 3.0], ["TopMetal1", 1184.2, 1550.6],
-  ["TopMetal1", 1334.2, 3.0], ["TopMetal1", 1334.2, 1550.6], ["TopMetal1", 1484.2, 3.0], ["TopMetal1", 1484.2, 1550.6],
-  ["TopMetal1", 1634.2, 3.0], ["TopMetal1", 1634.2, 1550.6], ["TopMetal1", 1784.2, 3.0], ["TopMetal1", 1784.2, 1550.6],
-  ["TopMetal1", 1934.2, 3.0], ["TopMetal1", 1934.2, 1550.6], ["TopMetal1", 2084.2, 3.0], ["TopMetal1", 2084.2, 1550.6],
-  ["TopMetal1", 2234.2, 3.0], ["TopMetal1", 2234.2, 1550.6],
+  ["TopMetal1", 134.2, 3.0], ["TopMetal1", 134.2, 1573.2], ["TopMetal1", 284.2, 3.0], ["TopMetal1", 284.2, 1573.2],
+  ["TopMetal1", 434.2, 3.0], ["TopMetal1", 434.2, 1573.2], ["TopMetal1", 584.2, 3.0], ["TopMetal1", 584.2, 1573.2],
+  ["TopMetal1", 734.2, 3.0], ["TopMetal1", 734.2, 1573.2], ["TopMetal1", 884.2, 3.0], ["TopMetal1", 884.2, 1573.2],
+  ["TopMetal1", 1034.2, 3.0], ["TopMetal1", 1034.2, 1573.2], ["TopMetal1", 1184.2, 3.0], ["TopMetal1", 1184.2, 1573.2],
+  ["TopMetal1", 1334.2, 3.0], ["TopMetal1", 1334.2, 1573.2], ["TopMetal1", 1484.2, 3.0], ["TopMetal1", 1484.2, 1573.2],
+  ["TopMetal1", 1634.2, 3.0], ["TopMetal1", 1634.2, 1573.2], ["TopMetal1", 1784.2, 3.0], ["TopMetal1", 1784.2, 1573.2],
+  ["TopMetal1", 1934.2, 3.0], ["TopMetal1", 1934.2, 1573.2], ["TopMetal1", 2084.2, 3.0], ["TopMetal1", 2084.2, 1573.2],
+  ["TopMetal1", 2234.2, 3.0], ["TopMetal1", 2234.2, 1573.2],
 ]
 sources.VSS = [
-  ["TopMetal1", 59.2, 3.0], ["TopMetal1", 59.2, 1550.6], ["TopMetal1", 209.2, 3.0], ["TopMetal1", 209.2, 1550.6],
-  ["TopMetal1", 359.2, 3.0], ["TopMetal1", 359.2, 1550.6], ["TopMetal1", 509.2, 3.0], ["TopMetal1", 509.2, 1550.6],
-  ["TopMetal1", 659.2, 3.0], ["TopMetal1", 659.2, 1550.6], ["TopMetal1", 809.2, 3.0], ["TopMetal1", 809.2, 1550.6],
-  ["TopMetal1", 959.2, 3.0], ["TopMetal1", 959.2, 1550.6], ["TopMetal1", 1109.2, 3.0], ["TopMetal1", 1109.2, 1550.6],
-  ["TopMetal1", 1259.2, 3.0], ["TopMetal1", 1259.2, 1550.6], ["TopMetal1", 1409.2, 3.0], ["TopMetal1", 1409.2, 1550.6],
-  ["TopMetal1", 1559.2, 3.0], ["TopMetal1", 1559.2, 1550.6], ["TopMetal1", 1709.2, 3.0], ["TopMetal1", 1709.2, 1550.6],
-  ["TopMetal1", 1859.2, 3.0], ["TopMetal1", 1859.2, 1550.6], ["TopMetal1", 2009.2, 3.0], ["TopMetal1", 2009.2, 1550.6],
-  ["TopMetal1", 2159.2, 3.0], ["TopMetal1", 2159.2, 1550.6],
+  ["TopMetal1", 59.2, 3.0], ["TopMetal1", 59.2, 1573.2], ["TopMetal1", 209.2, 3.0], ["TopMetal1", 209.2, 1573.2],
+  ["TopMetal1", 359.2, 3.0], ["TopMetal1", 359.2, 1573.2], ["TopMetal1", 509.2, 3.0], ["TopMetal1", 509.2, 1573.2],
+  ["TopMetal1", 659.2, 3.0], ["TopMetal1", 659.2, 1573.2], ["TopMetal1", 809.2, 3.0], ["TopMetal1", 809.2, 1573.2],
+  ["TopMetal1", 959.2, 3.0], ["TopMetal1", 959.2, 1573.2], ["TopMetal1", 1109.2, 3.0], ["TopMetal1", 1109.2, 1573.2],
+  ["TopMetal1", 1259.2, 3.0], ["TopMetal1", 1259.2, 1573.2], ["TopMetal1", 1409.2, 3.0], ["TopMetal1", 1409.2, 1573.2],
+  ["TopMetal1", 1559.2, 3.0], ["TopMetal1", 1559.2, 1573.2], ["TopMetal1", 1709.2, 3.0], ["TopMetal1", 1709.2, 1573.2],
+  ["TopMetal1", 1859.2, 3.0], ["TopMetal1", 1859.2, 1573.2], ["TopMetal1", 2009.2, 3.0], ["TopMetal1", 2009.2, 1573.2],
+  ["TopMetal1", 2159.2, 3.0], ["TopMetal1", 2159.2, 1573.2],
+  ["TopMetal1", 2309.2, 3.0], ["TopMetal1", 2309.2, 1573.2],
 ]
 
 # Ports that the locked limits leave to the implementation

@@ -9,7 +9,7 @@ END UNITS
 MACRO waterfall_tdm
   FOREIGN waterfall_tdm 0 0 ;
   CLASS BLOCK ;
-  SIZE 2316 BY 1553.58 ;
+  SIZE 2344.8 BY 1576.26 ;
   PIN ch_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -39,7 +39,7 @@ MACRO waterfall_tdm
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1150.65 1552.78 1150.95 1553.58 ;
+        RECT  1150.65 1575.46 1150.95 1576.26 ;
     END
   END fc_bcr
   PIN frame_data[0]
@@ -47,7 +47,7 @@ MACRO waterfall_tdm
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2315.2 1507.05 2316 1507.35 ;
+        RECT  2344 1507.05 2344.8 1507.35 ;
     END
   END frame_data[0]
   PIN frame_data[1]
@@ -55,7 +55,7 @@ MACRO waterfall_tdm
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2315.2 1495.29 2316 1495.59 ;
+        RECT  2344 1495.29 2344.8 1495.59 ;
     END
   END frame_data[1]
   PIN frame_sof
@@ -84,17 +84,17 @@ MACRO waterfall_tdm
   END VSS
   OBS
     LAYER Metal1 ;
-     RECT  0 0 2316 1553.58 ;
+     RECT  0 0 2344.8 1576.26 ;
     LAYER Metal2 ;
-     RECT  0 0 2316 1553.58 ;
+     RECT  0 0 2344.8 1576.26 ;
     LAYER Metal3 ;
-     RECT  0 0 2316 1553.58 ;
+     RECT  0 0 2344.8 1576.26 ;
     LAYER Metal4 ;
-     RECT  0 0 2316 1553.58 ;
+     RECT  0 0 2344.8 1576.26 ;
     LAYER Metal5 ;
-     RECT  0 0 2316 1553.58 ;
+     RECT  0 0 2344.8 1576.26 ;
     LAYER TopMetal1 ;
-     RECT  0 0 2316 1553.58 ;
+     RECT  0 0 2344.8 1576.26 ;
   END
 END waterfall_tdm
 END LIBRARY
