@@ -61,7 +61,7 @@
       "+test=breach +seed=4",
       "+test=odd +seed=5",
       "+test=enable +seed=6",
-      "+test=ceiling +seed=7",
+      "+test=stream +seed=13",
       "+test=ring +seed=8",
       "+test=resets_core +seed=9",
       "+test=resets_ring +seed=10",
