@@ -82,11 +82,11 @@ routed run added C11 to C16. The table keeps what was found, what changed and wh
        busy channels held the stream to 15 to 18.
      - serious
      - The skid FIFO covers the round trip (6 words). The specification
-       states the remaining ceiling of one channel, 4.2 halfwords per
-       crossing at the chosen window depth of 7, which is above the 3.5 that
-       the trigger rule lets one channel bring in.
-     - ``drain_halfwords_per_bx`` of ``test=workload`` and bench run
-       ``test=ceiling``
+       states the remaining ceiling of one channel, 5.25 halfwords per
+       crossing at the window depth of 9, and the condition under which
+       the stream keeps 20.
+     - ``drain_halfwords_per_bx`` of bench runs ``test=workload`` and
+       ``test=stream``, and the ceiling in ``test=stream``
    * - R8
      - ``frame_valid`` rose two frames before the first frame whose
        primitives were sampled while locked.

@@ -13,8 +13,8 @@ feeding and clocking it.
 Outline and layers
 ------------------
 
-The die is 2,301.60 by 1,546.02 um (3.558 mm2), with its origin at the lower
-left corner. The core runs from (19.20, 18.90) to (2,282.40, 1,527.12) um,
+The die is 2,344.80 by 1,576.26 um (3.696 mm2), with its origin at the lower
+left corner. The core runs from (19.20, 18.90) to (2,325.60, 1,557.36) um,
 and the margin holds the core ring. Signals are routed on Metal2 to Metal5
 over Metal1 rails, and the supply grid reaches TopMetal1, so the block uses
 every layer up to TopMetal1. TopMetal2 is left to the chip, and the block
@@ -33,16 +33,16 @@ Edge  Pins Layer  Pitch          Order
 ===== ==== ====== ============== ===============================================
 west  304  Metal3 3.36 um in a   eight groups of 38, channel 0 at the north
                   group          end, each centred in its eighth of the core
-                                 height (188.5 um). From north to south a
+                                 height (192.3 um). From north to south a
                                  group holds ``ch_valid[c]``, ``ch_tp[5c+4]``
                                  down to ``ch_tp[5c]``, then ``ch_data[32c+31]``
                                  down to ``ch_data[32c]``.
-east  130  Metal3 10.92 um       ``frame_data[0]`` at the north end (y about
-                                 1,507 um) down to ``frame_data[127]``, then
+east  130  Metal3 11.34 um       ``frame_data[0]`` at the north end (y about
+                                 1,537 um) down to ``frame_data[127]``, then
                                  ``frame_sof`` and ``frame_valid``
 north 11   Metal2 10 um in a     ``fc_l1a``, ``fc_bcr``, ``throttle`` at x about
-                  group          1,141 to 1,161 um, and ``sc_data[7]`` down to
-                                 ``sc_data[0]`` at x about 1,982 to 2,052 um
+                  group          1,162 to 1,182 um, and ``sc_data[7]`` down to
+                                 ``sc_data[0]`` at x about 2,026 to 2,096 um
 south 26   Metal2 10 um in a     in the table below
                   group
 ===== ==== ====== ============== ===============================================
@@ -50,30 +50,31 @@ south 26   Metal2 10 um in a     in the table below
 ================ ==============================================================
 South, x (um)    Ports, from west to east
 ================ ==============================================================
-176 to 2,126     ``scan_in[c]`` and ``scan_out[c]`` of chains 0 to 6, one pair
+179 to 2,166     ``scan_in[c]`` and ``scan_out[c]`` of chains 0 to 6, one pair
                  in each seventh of the core width. The chain 3 pair is moved
-                 to 1,086 and 1,096 to clear the clock entry.
-1,141 to 1,171   ``rst_n``, ``clk`` (at the core centre), ``scan_en``,
+                 to 1,107 and 1,117 to clear the clock entry.
+1,162 to 1,192   ``rst_n``, ``clk`` (at the core centre), ``scan_en``,
                  ``test_mode``
-2,152 to 2,202   ``ring_clk``, ``ring_rst_n``, ``ring_din``, ``ring_shift``,
+2,196 to 2,246   ``ring_clk``, ``ring_rst_n``, ``ring_din``, ``ring_shift``,
                  ``ring_update``, ``ring_dout``
-2,222 and 2,232  ``scan_in[7]``, ``scan_out[7]``
+2,266 and 2,276  ``scan_in[7]``, ``scan_out[7]``
 ================ ==============================================================
 
 Supplies
 --------
 
-The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
-straps, with a core ring on Metal5 and TopMetal1. The TopMetal1 straps are
-the block's supply pins. They are 4 um wide and repeat every 150 um for each
+Over the standard cells the grid has Metal1 rails and TopMetal1 vertical
+straps, joined by via stacks, with a core ring on Metal5 and TopMetal1.
+Metal5 straps lie only over the SRAMs, where they cross the macros' supply
+pins on Metal4. The TopMetal1 straps are the block's supply pins. They are 4 um wide and repeat every 150 um for each
 net, with VSS and VDD alternating 75 um apart. The SRAM supplies (``VDD!``,
 ``VDDARRAY!``, ``VSS!``) are joined to VDD and VSS inside the block.
 
 ===== ====== ======================================== ========================
 Net   Straps Feed points in the drop analysis, x (um) y (um)
 ===== ====== ======================================== ========================
-VDD   15     134.2, then every 150 up to 2,234.2      3.0 and 1,543.0
-VSS   15     59.2, then every 150 up to 2,159.2       3.0 and 1,543.0
+VDD   15     134.2, then every 150 up to 2,234.2      3.0 and 1,573.2
+VSS   16     59.2, then every 150 up to 2,309.2       3.0 and 1,573.2
 ===== ====== ======================================== ========================
 
 The static drop figure assumes that the chip feeds each strap only at its

@@ -177,7 +177,8 @@ wait until the next event or core reset, because the packer waits for the
 missing packet in channel order. With empty buffers the block
 is deterministic. When every earlier packet has left and no other event is
 in flight, the header of channel 0's packet leaves a fixed number of cycles
-after the start of its crossing, which depends only on the length of that
+after the start of its crossing, in the first data slot of the word of that
+cycle. The number depends only on the length of that
 packet and on whether channel 0 has sent an even or odd number of halfwords
 since the core reset:
 
@@ -192,15 +193,15 @@ Channel 0's buffer holds halfwords in pairs, so after an odd number of
 halfwords a packet of even length spans one more pair and leaves one cycle
 later.
 
-The stream has 20 slots per crossing and the buffers feed it as fast as the
-packets arrive in the windows, so while packets are waiting, every slot is
-used. One channel alone cannot keep the stream full: its window takes at
-most two halfwords per cycle from its buffer, and the room for them is
-judged from the count before the packer's take. With the block's
-``WINDOW_DEPTH`` of 7, a channel sending full packets of 7 halfwords gets one
-packet out every 5 cycles, which is 4.2 halfwords per crossing. That is more
-than the 3.5 halfwords per crossing that the trigger rule lets one channel
-bring in, so one channel never limits the stream for long.
+An idle slot stands only while the packet due next is not yet whole in its
+window. A window takes at most two halfwords per cycle from its buffer, and
+the room for them is judged from the count before the packer's take. With
+the block's ``WINDOW_DEPTH`` of 9, a channel sending full packets of 7
+halfwords gets one packet out every 4 cycles, so one channel fills its
+window at up to 5.25 halfwords per crossing. The stream therefore keeps 20
+halfwords per crossing while no channel holds more than 5.25 of every 20
+waiting halfwords (26%), and otherwise drains at that channel's pace. Only
+this depth is supported.
 
 Buffers, truncation and throttle
 --------------------------------
@@ -208,8 +209,10 @@ Buffers, truncation and throttle
 Each channel's buffer is a 16-halfword staging FIFO in front of a
 1,024-halfword SRAM. A channel's occupancy counts the halfwords in both that
 have not yet been read towards the window. At the end of a triggered
-crossing the channel's packet is admitted as follows, with F the free places
-in the staging FIFO and T the free places of the 1,024:
+crossing n the channel's packet is admitted at the end of cycle s(n)+4. It
+counts in the occupancy from s(n)+5, and its truncation or loss counts in
+the counters from s(n)+6. With F the free places in the staging FIFO and T
+the 1,024 less the occupancy, admission works as follows:
 
 - The header needs F >= 1 and T >= 1. Without that room the event is lost
   on that channel: no packet is sent and the lost-event counter counts it.
@@ -225,23 +228,32 @@ When truncation starts depends on the internal state of the buffer, so the
 testbench checks these rules and not a fixed cut.
 
 ``throttle`` is high while any channel's occupancy is greater than its
-``watermark``, evaluated every cycle and registered, so it rises at most 3
-cycles after the occupancy passes the watermark. It is also high during a
-core reset and while unlocked.
+``watermark``, evaluated every cycle and registered, so it follows the
+occupancy 2 cycles later: a packet of crossing n counts in it from s(n)+7.
+It is also high during a core reset and while unlocked. After a lock in
+cycle t, throttle follows the occupancy rule from cycle t+3.
 
 The trigger system obeys two rules, which the block relies on to lose
 nothing:
 
 - Trigger rule: at least one crossing without L1A stands between two
-  crossings with L1A. With it, the SRAM writer has 12 cycles for each event
-  of at most 7 halfwords, at 2 halfwords per cycle.
+  crossings with L1A. With it, the SRAM writer has 6 cycles, room for 12
+  halfwords, for each event of at most 7 halfwords.
 - It sends no L1A in a crossing that starts 4 or more crossings after it
-  sampled ``throttle`` high.
+  sampled ``throttle`` high. It samples throttle in every cycle, and the
+  rule holds until it samples throttle low again.
 
-The default watermark of 768 leaves 256 places, far more than the 8 full
-events (56 halfwords) that can still arrive after ``throttle`` rises. A
-breach of the trigger rule costs hits by truncation, never a header, while
-the staging FIFO keeps its one reserved place.
+With both rules, at most three more events (21 halfwords per channel) are
+admitted after the one that raised ``throttle``. That event is admitted at
+most 7 halfwords above the watermark, and 32 places are kept for headers,
+so ``watermark`` may be at most 964 for both rules to lose nothing. The
+default of 768 leaves a wide margin. A breach of the trigger rule costs hits
+by truncation, never a header, while the staging FIFO keeps its one
+reserved place.
+
+At most 12 halfwords in transport and in the skid FIFO, plus
+``WINDOW_DEPTH`` (9) in the window, have left the occupancy but not yet the
+stream.
 
 Register ring
 -------------
@@ -278,7 +290,7 @@ first; the bits shifted in at the same time are the next write.
      - 80+10c+9 : 80+10c
      - 8 of 10 bits
      - 768
-     - read/write, in halfwords
+     - read/write, in halfwords, 0 to 964
    * - ``enable[c]``
      - 160+c
      - 8 of 1 bit
@@ -314,8 +326,9 @@ mirror, through a handshake that runs continuously. Each round copies all
 counters into the mirror and all writable fields into the working copy at
 once, so the core never uses a mix of two writes. A round takes at most
 about 600 ns, so a write is in the working copy within 2 us of its
-``ring_update``, and a counter read is at most 2 us old. What the core does
-with a new working copy:
+``ring_update``, and a counter read is at most 2 us old. These bounds, and
+the reset length below, hold for a ``ring_clk`` period of 100 ns plus or
+minus 1%. What the core does with a new working copy:
 
 ================= ===========================================================
 Field             Takes effect
@@ -341,10 +354,8 @@ reset away from a clock edge. In test mode (``test_mode`` 1) the
 synchronizers are bypassed and the pins act directly.
 
 Either reset also clears the handshake between the two clock domains, in
-both domains. Each reset must therefore be held low for at least 4
-``ring_clk`` cycles (400 ns in functional mode) with both clocks running,
-so that the handshake registers of the other domain see it through their own
-synchronizer.
+both domains. Each reset must be held low for at least 4 ``ring_clk``
+cycles (400 ns at the nominal period) with both clocks running.
 
 ================= ============================== ==============================
                   Core reset (``rst_n``)         Ring reset (``ring_rst_n``)
@@ -364,9 +375,14 @@ after release     loads the working copy from    the handshake sends the
 
 The first accepted ring operation is at the first rising edge of
 ``ring_clk`` after the ring reset ends. A core reset alone discards every
-buffered event, and the frames resume after the next lock. A mirror read
-during or just after a core reset may still show the old counts, until the
-next handshake round brings the cleared ones.
+buffered event, and the frames resume after the next lock. With both
+resets, the load completes within 2 us of the later release.
+
+A ring reset clears the mirror but not the counters, so a counter read
+shows 0 only until the first handshake round after the reset, and the kept
+counts from then on. After a core reset a read may show the counts from
+before it until the first handshake round after the reset, within 2 us of
+its end.
 
 Where requests meet
 -------------------
@@ -397,8 +413,12 @@ two requests on one resource     none other exist at the ports
 Figures of the workload
 -----------------------
 
-The sustained workload runs all eight channels with random hits and a
-trigger model that obeys both rules above. It measures:
+The sustained workload sends a word on all eight channels in every cycle,
+with a trigger model that obeys both rules above. Each hit's charge is drawn
+uniformly from 0 to 1023 and each channel's threshold from 0 to 255, so the
+hits of each channel survive at a rate of its own between 0.75 and 1.0. In a
+second form the thresholds are drawn from 100 to 400 and each channel's
+survival rate between 0.55 and 1.0. The workload measures:
 
 - ``drain_halfwords_per_bx``: non-idle data halfwords per crossing, averaged
   over the backlog window. The backlog window is every crossing at whose

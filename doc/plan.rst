@@ -193,14 +193,15 @@ here is the standard-cell area, scan flops included, over the core less the
 SRAMs. The halos and gaps count as core, so the density in the rows is a few
 points higher.
 
-At ``WINDOW_DEPTH`` 7 synthesis gives 1,016,460 um2 of standard cells once
+At ``WINDOW_DEPTH`` 9 synthesis gives 1,076,870 um2 of standard cells once
 the flops are scan flops and the ABC buffers are gone (tie cells included).
-With 1,205,201 um2 of SRAM the core is 1,205,201 + 1,016,460 / 0.46 =
-3,414,896 um2. As a 3:2 rectangle snapped to 0.48 um sites and 3.78 um rows
-that is 2,263.20 by 1,508.22 um (46.0%), inside a die of 2,301.60 by
-1,546.02 um whose margin holds the core ring. The plan's estimate had been
-2,170 by 1,450 um. ``make check-floorplan`` measures the figure on each
-placed database.
+With 1,205,201 um2 of SRAM the core is 1,205,201 + 1,076,870 / 0.46 =
+3,546,223 um2. As a 3:2 rectangle snapped to 0.48 um sites and 3.78 um rows
+that is 2,306.40 by 1,538.46 um (46.0%), inside a die of 2,344.80 by
+1,576.26 um (3.696 mm2, against the goal of at most 3.7 mm2) whose margin
+holds the core ring. The plan's
+estimate had been 2,170 by 1,450 um. ``make check-floorplan`` measures the
+figure on each placed database.
 
 The SRAMs stand in two columns of two facing pairs. In each pair the upper
 macro is R0 and the lower is MX, so both face a shared east-west corridor of
@@ -234,14 +235,9 @@ Signals use Metal1 to Metal5. TopMetal2 belongs to the chip.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7a81830. Its synthesis at ``WINDOW_DEPTH`` 7 gives
-52,047 logic cells and 1,022,050 um2 of standard cells once the flops are scan
-flops and the ABC buffers are gone (tie cells included), which is 46.3% of the
-core less the SRAMs. The outline above was derived from the synthesis before
-the freeze (1,016,460 um2, 46.0%). The difference is the packer's own copy of
-the window head pointers, 24 flops and their adders, so the outline stays as
-it is. Any later RTL change needs a reason from a report, a review or a failing
-test, and is listed here with it.
+The RTL was frozen at commit 7a81830. Any later change needs a reason from a
+report, a review or a failing test, and is listed here with it. The outline
+above follows the synthesis of the RTL as it now stands.
 
 ============ ==================================================================
 Commit       Change and reason
@@ -256,6 +252,13 @@ a698e6d      Clock gates on registers that hold their value: each of the six
              were clocked in every cycle and took 9.0 mW. Synthesis then gives
              50,092 logic cells (52,047 before), since the hold multiplexers go.
              Bench, coverage and mutants pass with the same survivors.
+a9acf8c      ``WINDOW_DEPTH`` from 7 to 9. At 7 one channel reaches only
+             4.2 halfwords per crossing, so a backlog held mostly by one
+             channel with full packets drained at 18.2 halfwords per
+             crossing. At 8 a packet split after its header held the next
+             one back a cycle and left an idle slot (bench run
+             ``test=stream``, see Sizing). Synthesis gives 55,810 logic
+             cells and 1,076,870 um2 of standard cells.
 ============ ==================================================================
 
 Power, clock and scan
@@ -473,15 +476,26 @@ Depth        Logic cells Flops Area with SRAM um2
 10           58,852      9,483 2,605,247
 ============ =========== ===== ==================
 
-No depth comes near 29,000. Depth 7 is the nearest, 78% over, and is the
-block's depth. The count is high for two reasons. The area script of ABC
-maps to small two- and three-input gates (about 9 um2 a cell on average
-against the 13 um2 assumed), so the same logic takes more cells than
-planned, while the standard-cell area (1.05 mm2 with scan flops at depth
-8) is only 18% above the plan's 0.89 mm2. The flops are 9,200, not 8,000,
-mainly the 16-halfword staging FIFO of each buffer and the 6-word skid FIFO
-of each window. No function was cut or padded to reach a size.
+No depth comes near 29,000, so the depth is set by the stream, and the block
+uses 9 (55,810 logic cells, 92% over). The count is high for two reasons.
+The area script of ABC maps to small two- and three-input gates (about
+9 um2 a cell on average against the 13 um2 assumed), so the same logic
+takes more cells than planned, while the standard-cell area (1.08 mm2 with
+scan flops) is only 21% above the plan's 0.89 mm2. The flops are 9,400, not
+8,000, mainly the 16-halfword staging FIFO of each buffer and the 6-word
+skid FIFO of each window. No function was cut or padded to reach a size.
 
-Depth 7 keeps the stream at 20 halfwords per crossing. It lowers the
-ceiling of one channel alone from 5.25 to 4.2 halfwords per crossing, which
-is still above the 3.5 that the trigger rule lets one channel bring in.
+A window takes two halfwords a cycle, into the room left after the take
+of the cycle before, so a channel that sends full packets of 7 halfwords
+gets one out every 5 cycles at depth 7 (4.2 halfwords per crossing) and
+every 4 cycles at depth 8 or 9 (5.25). Depth 10 would reach 6, the rate of
+a buffer's read port, but does not fit the die-area goal at 46%. When one
+channel sends full packets and the others a header with two hits, that
+channel must supply 5 halfwords per crossing, so depth 7 drains such a
+backlog at about 18 halfwords per crossing. Depth 8 is fast enough on
+average, but when the packer splits the busy channel's packet at a word end
+with only the header in the first word, the take of one halfword leaves
+room for only one halfword of refill, and the next packet is whole one
+cycle late. Depth 9 keeps the refill at two halfwords a cycle after such a
+split, so the stream stays at 20 halfwords per crossing while no channel
+holds more than 5.25 of every 20 waiting halfwords.

@@ -29,12 +29,18 @@ workload       all channels with a backlog, trigger model obeying throttle and
 lock           L1As and words before lock are ignored, throttle high until
                lock, the first valid frame
 bcr            bunch resets in each phase and at wrong counts, mismatch counter
-breach         back-to-back full events, truncation, header loss, short
-               packets of mixed length
+breach         back-to-back full events, truncation, header loss (the events
+               behind lost headers wait, and one more event shows the last
+               losses), short packets of mixed length
 odd            odd-length packets with the reader caught up (SRAM collision
                case), the isolated-event latency table
 enable         channels disabled and enabled again in mid-traffic
-ceiling        one busy channel's rate against 4.2 halfwords per crossing
+stream         three phases with a core reset between them: one busy
+               channel's rate against 5.25 halfwords per crossing; a backlog
+               of full packets on every channel, then full packets on one
+               channel and headers with two hits on the others, which must
+               still drain at 20; the workload with a survival rate of its
+               own for each channel's hits
 ring           every field written and read back, shift and update together
 resets_core    core reset alone, at the minimum length, swept over a transfer
 resets_ring    ring reset alone, likewise
@@ -42,7 +48,7 @@ resets_both    both resets together, likewise, and in test mode
 boundary       threshold at exact charges, bunch counter wrap
 ============== ================================================================
 
-The twelve runs take about 2.3 s in Verilator. CI runs them with the
+The twelve runs take about 5 s in Verilator. CI runs them with the
 mutants and coverage of ``signoff``.
 
 Mutants that survive
