@@ -79,10 +79,11 @@ proc legalize_changed {block masters} {
 
 # Detailed routing, then up to three rounds of antenna repair; returns 1 when
 # antenna violations remain
+source flow/route_retry.tcl
 proc route_with_antennas {drc_report threads} {
   set_thread_count $threads
   set route_args [list -output_drc $drc_report -or_seed 7 -verbose 1]
-  detailed_route {*}$route_args
+  detailed_route_again {*}$route_args
   for {set round 0} {$round < 3} {incr round} {
     if {![check_antennas]} break
     # The incremental global route before it may end congested, and a repair
@@ -90,7 +91,7 @@ proc route_with_antennas {drc_report threads} {
     # router refuses (DRT-0352 on the signoff_base_4 database, after a first
     # detailed route with no violation)
     repair_antennas -allow_congestion
-    detailed_route {*}$route_args
+    detailed_route_again {*}$route_args
   }
   check_antennas
 }
