@@ -2,20 +2,21 @@
 # The router can stop with DRT-1231 on a macro pin whose net the ECO did not
 # touch, once a new or moved cell sits at the pin's access points (on the
 # release database of a9acf8c it was an SRAM's B_DIN[31]). It names the pin only
-# in the log, so the log in ECO_LOG is read for it, the wires of those nets are
-# taken up and the route runs again, at most three more times.
+# in its messages, which are therefore captured as well as printed, and the
+# wires of those nets are taken up and the route runs again, at most three more
+# times.
 proc detailed_route_again {args} {
   set block [ord::get_db_block]
   for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$args} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)] || $attempt >= 3} {
+    if {![string match *DRT-1231* $message] || $attempt >= 3} {
       error $message
     }
-    set log [open $::env(ECO_LOG)]
-    set text [read $log]
-    close $log
     set pins {}
     foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
       lappend pins [string map {\\ {}} $pin]

@@ -19,7 +19,7 @@ for round in $(seq 1 "$rounds"); do
     repair=0
   fi
   TIMING_PARASITICS=$signoff_out/parasitics TIMING_REPAIR=$repair \
-    ECO_LOG="${log_prefix}_$round.log" openroad -no_init -threads "$TIMING_THREADS" -exit -log "${log_prefix}_$round.log" flow/eco_timing.tcl
+    openroad -no_init -threads "$TIMING_THREADS" -exit -log "${log_prefix}_$round.log" flow/eco_timing.tcl
   status=$(cat "$TIMING_RESULTS/timing_pass.status")
   echo "timing round $round of $rounds: $status"
   if [ "$status" != repaired ]; then
