@@ -123,10 +123,13 @@ foreach macro [$block getInsts] {
     if {$net eq "NULL"} continue
     set pin [$iterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    # The row next to the macro stays clear of the buffers: one there below
+    # B_DOUT[31] left B_DIN[31] beside it without an access point (DRT-1231)
+    # in the release run of a9acf8c.
     if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
-      set side_y [expr {[$outline yMin] - 8 * $dbu}]
+      set side_y [expr {[$outline yMin] - 12 * $dbu}]
     } else {
-      set side_y [expr {[$outline yMax] + 4 * $dbu}]
+      set side_y [expr {[$outline yMax] + 8 * $dbu}]
     }
     set far 0
     foreach load [$net getITerms] {
@@ -173,7 +176,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+source flow/macro_edges.tcl
+set edge_blockages [macro_edge_blockages $block]
 detailed_placement
+remove_blockages $edge_blockages
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -212,15 +218,14 @@ if {[file exists $drc_report]} {
 }
 utl::info FLW 702 "$ripped nets to route again"
 global_route -end_incremental
-source flow/route_retry.tcl
 set route_args [list -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -or_seed 7 -verbose 1]
-detailed_route_again {*}$route_args
+detailed_route {*}$route_args
 
 # Antennas on the rerouted nets
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas]} break
   repair_antennas
-  detailed_route_again {*}$route_args
+  detailed_route {*}$route_args
 }
 if {[check_antennas]} {
   utl::warn FLW 703 "antenna violations remain after the ECO"

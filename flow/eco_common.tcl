@@ -57,6 +57,7 @@ proc instance_masters {block} {
 
 # Legalization in which only new and resized cells move: the others are LOCKED
 # around detailed_placement and PLACED again after it. Returns the count moved.
+source flow/macro_edges.tcl
 proc legalize_changed {block masters} {
   set movable 0
   foreach inst [$block getInsts] {
@@ -68,7 +69,9 @@ proc legalize_changed {block masters} {
       $inst setPlacementStatus LOCKED
     }
   }
+  set edge_blockages [macro_edge_blockages $block]
   detailed_placement
+  remove_blockages $edge_blockages
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus PLACED
@@ -79,11 +82,10 @@ proc legalize_changed {block masters} {
 
 # Detailed routing, then up to three rounds of antenna repair; returns 1 when
 # antenna violations remain
-source flow/route_retry.tcl
 proc route_with_antennas {drc_report threads} {
   set_thread_count $threads
   set route_args [list -output_drc $drc_report -or_seed 7 -verbose 1]
-  detailed_route_again {*}$route_args
+  detailed_route {*}$route_args
   for {set round 0} {$round < 3} {incr round} {
     if {![check_antennas]} break
     # The incremental global route before it may end congested, and a repair
@@ -91,7 +93,7 @@ proc route_with_antennas {drc_report threads} {
     # router refuses (DRT-0352 on the signoff_base_4 database, after a first
     # detailed route with no violation)
     repair_antennas -allow_congestion
-    detailed_route_again {*}$route_args
+    detailed_route {*}$route_args
   }
   check_antennas
 }
