@@ -123,13 +123,10 @@ foreach macro [$block getInsts] {
     if {$net eq "NULL"} continue
     set pin [$iterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    # The row next to the macro stays clear of the buffers: one there below
-    # B_DOUT[31] left B_DIN[31] beside it without an access point (DRT-1231)
-    # in the release run of a9acf8c.
     if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
-      set side_y [expr {[$outline yMin] - 12 * $dbu}]
+      set side_y [expr {[$outline yMin] - 8 * $dbu}]
     } else {
-      set side_y [expr {[$outline yMax] + 8 * $dbu}]
+      set side_y [expr {[$outline yMax] + 4 * $dbu}]
     }
     set far 0
     foreach load [$net getITerms] {
@@ -176,10 +173,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-source flow/macro_edges.tcl
-set edge_blockages [macro_edge_blockages $block]
 detailed_placement
-remove_blockages $edge_blockages
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -216,6 +210,8 @@ if {[file exists $drc_report]} {
   }
   close $report
 }
+source flow/macro_pins.tcl
+incr ripped [rip_macro_neighbours $block]
 utl::info FLW 702 "$ripped nets to route again"
 global_route -end_incremental
 set route_args [list -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -or_seed 7 -verbose 1]

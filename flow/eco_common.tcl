@@ -1,6 +1,8 @@
 # Procedures of the timing passes on routed databases (flow/eco_timing.tcl and
 # eco/update.tcl)
 
+source flow/macro_pins.tcl
+
 # Pin shapes of each net, to find the nets that a stage touches
 proc net_signature {net} {
   set items {}
@@ -57,7 +59,6 @@ proc instance_masters {block} {
 
 # Legalization in which only new and resized cells move: the others are LOCKED
 # around detailed_placement and PLACED again after it. Returns the count moved.
-source flow/macro_edges.tcl
 proc legalize_changed {block masters} {
   set movable 0
   foreach inst [$block getInsts] {
@@ -69,9 +70,7 @@ proc legalize_changed {block masters} {
       $inst setPlacementStatus LOCKED
     }
   }
-  set edge_blockages [macro_edge_blockages $block]
   detailed_placement
-  remove_blockages $edge_blockages
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus PLACED
