@@ -145,7 +145,6 @@ dict for {name signature} $after {
   }
   incr ripped
 }
-incr ripped [rip_macro_neighbours $block]
 utl::info FLW 715 "$ripped nets to route again"
 if {$reroute_all} {
   global_route -allow_congestion
