@@ -1,0 +1,85 @@
+Routed base of WINDOW_DEPTH 9 and the ECO's DRT-1231 (route_base_7)
+====================================================================
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of a9acf8c
+(``WINDOW_DEPTH`` 9, the 2,344.80 by 1,576.26 um die, the clock flow of
+a046a4b), started at 17:34 on 15 cores. The checkout was moved forward to
+7cd6a14 at 17:37, while synthesis ran, which changed only the bench and
+``design.json``'s list of bench runs. Synthesis to the routed base database
+took 68 minutes: global placement 8 min, detailed placement 5 min, the tree
+8 min, global route 10 min and detailed routing on 14 threads 20 min, with
+no overflow and no routing violation.
+
+================================  ==================  ==================
+Figure                            release_1_3         this run
+================================  ==================  ==================
+Starting utilization              45.6%               46.0%
+Skew over ``clk``, slow, tree     0.396 ns            0.206 ns
+stage
+Port registers, slow, tree stage  0.129 ns            0.065 ns
+Clock-pin slew, slow, tree stage  118.1 ps            111.7 ps
+Global route wirelength           6,004,108 um        6,833,368 um
+Skew over ``clk``, slow, routed   0.410 ns            0.415 ns
+base
+SRAM clock lead, slow, routed     0.92 to 1.02 ns     0.89 to 1.04 ns
+base
+Longest clock leaf wire           291 um              289 um
+Routed base, cells                                    73,951, 1,233,389 um2,
+                                                      52.6%, 300 delay cells
+================================  ==================  ==================
+
+The tree-stage figures come from ``make flow-clock-report CLOCK_STAGE=4_cts``
+on this run's tree database, run by hand after the make had passed that
+stage. The tree meets the plan's 0.30 ns of skew here, where release 1.3's
+tree read 0.396 ns.
+
+On sign-off's parasitics of the routed base, the ECO read::
+
+   ECO start (func): slow setup WNS -0.123 ns TNS -0.425 ns, fast hold WNS -0.035 ns
+   ECO repaired (func): slow setup WNS 0.045 ns TNS 0.000 ns, fast hold WNS 0.080 ns
+   ECO repaired (shift): slow setup WNS 3.313 ns TNS 0.000 ns, fast hold WNS 0.080 ns
+
+The worst path before repair is the window's ready flag of the next packet,
+from ``g_channel[4].u_window.skid_read`` to ``u_packer.head_ready[4]``,
+across about 250 um through a buf_2 on 0.27 pF. Depth 9 makes the window
+indices four bits wide, and the head lookups and wraps longer.
+
+DRT-1231
+--------
+
+The ECO's detailed route then stopped 30 seconds in::
+
+   [ERROR DRT-1231] Pin g_channel\[0\].u_buffer.u_sram.u_macro/B_DIN[31] does not have access point
+   Error: eco.tcl, 216 DRT-1231
+
+The pin is on the tie net ``net41`` (a tielo below the macro feeding
+``B_DIN[31]`` and ``A_BIST_BM[31]``), which the ECO had not touched and which
+kept its wire. Each run of the ECO stopped the same way, since the run
+repeats exactly at its fixed thread count.
+
+============  ===============================================  ===============
+Commit        Attempt                                          Result
+============  ===============================================  ===============
+0cbe581       retry that reads the failing pin from the log    the log is not
+                                                               flushed; no pin
+f9fbd47       retry that captures the router's messages        the name lost
+                                                               its escapes; no
+                                                               pin found
+3b0a8af       placement blockages along every SRAM edge while  same stop
+              the ECO legalizes
+e852fac       wires of nets on pins within 20 um of a          same stop
+              rerouted net's SRAM pin taken up
+130a720       retry as in f9fbd47, with the name as printed    see below
+============  ===============================================  ===============
+
+To stop guessing, the ECO was run once more with a ``write_db`` and
+``write_guides`` in place of its detailed route, and the route alone was
+repeated on that database. It stopped on the same pin. With ``net41``'s
+wire taken up it ran through. With the retry of 130a720 the first route
+stopped, the retry logged::
+
+   [WARNING FLW-0709] DRT-1231 on g_channel\[0\].u_buffer.u_sram.u_macro/B_DIN[31]: 1 nets taken up, routing again
+
+and the second route went on through its iterations in the same session
+(ended by hand after the first iteration, once that was seen). The make was
+started again at 20:48 on 130a720.

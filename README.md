@@ -7,7 +7,7 @@ channels each pass through zero suppression into their own two-port
 triggered events and the trigger primitives as one 384-bit frame per bunch
 crossing, three 128-bit words, to the serializer beside the east edge.
 
-![Routed layout of release 1.3 (drawn from its GDS by scripts/flow_route_image.py, run release_1_3): eight SRAMs in two columns of facing pairs, the west strip of channel inputs and the east region of windows, packer, crossbar and the register ring](runs/release_1_3.png)
+![Routed base database of WINDOW_DEPTH 9 before its ECO (ORFS's final report image, run route_base_7): eight SRAMs in two columns of facing pairs, the west strip of channel inputs and the east region of windows, packer, crossbar and the register ring](runs/route_base_7.png)
 
 The ports and registers are specified in `doc/interface.rst`, the
 floorplan, clocking and budgets in `doc/plan.rst`, the review of the plan
@@ -17,7 +17,35 @@ in `doc/design_review.rst` and the bench and own checks in
 
 ## Targets and results
 
-Release 1.3 is commit f370f2b. `make signoff SIGNOFF_ARGS=--record` on a
+Main holds the drain repair: `WINDOW_DEPTH` is 9 (commit a9acf8c), so one
+channel with the long packets no longer holds the stream below 20 halfwords
+per crossing, and the bench run `test=stream` checks it. Its layout is
+routed but **not signed off yet**. Its `make signoff SIGNOFF_ARGS=--record`
+(run `route_base_7`, `runs/route_base_7.rst`) reached the routed base
+database and stopped in the timing ECO on DRT-1231, which commit 130a720
+handles; the make was started again on 130a720 and had not ended when this
+README was written. The figures of main so far:
+
+| Target | Specification | Main at `WINDOW_DEPTH` 9 | Source |
+| --- | --- | --- | --- |
+| Drain with backlog | 20 halfwords per crossing | 20.000 in the workload and in every backlog crossing of every bench run | bench, commit 7cd6a14 |
+| Drain with one channel holding the full packets | 20 halfwords per crossing (specification, Data stream) | 20.000 (seed 13, busy channel 5), and no idle slot for any busy channel, seeds 0 to 23 | `test=stream`, `runs/window_depth_2.rst` (depth 7: 18.168, depth 8: 19.998) |
+| Workload with a survival rate per channel | 20 halfwords per crossing, no lost hit | 20.000 and 0 | `test=stream`; seeds 14 to 400 by hand, none short |
+| One channel's ceiling | 5.25 halfwords per crossing | 5.250 | `test=stream` |
+| Lost hits below watermark | 0 | 0 | bench |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20, the same survivors | `make mutants` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | `make mutants` |
+| Die area | at most 3,700,000 um2 | 3,696,021 um2 (2,344.80 x 1,576.26 um) | `flow/config.mk` |
+| Starting utilization | 46% | 46.0% (1,076,870 um2 of cells) | `make check-floorplan` in a CI rehearsal |
+| Size | about 29,000 cells (locked plan: 58,000) | 55,810 logic cells (92% over the estimate, see the plan) | synthesis |
+| Clock skew over the `clk` registers | 0.30 ns at the tree stage (plan) | 0.206 ns at slow at the tree stage, 0.415 ns on the routed base | `route_base_7` |
+| Registers at ports within the clock mean | 0.35 ns at the tree stage | 0.065 ns at slow | `route_base_7` |
+| Setup at slow, release level | slack >= 0, 0.40 ns kept for the kit update (plan) | -0.123 ns on sign-off's parasitics of the routed base, +0.045 ns after the ECO's repair, before its routing | `route_base_7`, not signed off |
+
+Release 1.3 (commit f370f2b, `WINDOW_DEPTH` 7) is the last signed-off
+release. It meets every target below, but not the drain with one channel
+holding the full packets, which the specification now states and which
+depth 7 cannot give (18.2 halfwords per crossing). `make signoff SIGNOFF_ARGS=--record` on a
 clean checkout of it, then `make release` on what it built (run
 `release_1_3`, recorded in `runs/release_1_3.rst`), rebuilt both levels
 from the RTL to GDS, ran their sign-off, own checks, cases and views, and
@@ -29,23 +57,13 @@ recovers power at the causes that the budget of release 1.2 showed
 (`runs/power_budget_1.rst`): the clock tree uses buf_8 and buf_4 in place of
 buf_16, the registers that hold their value most of the time have clock
 gates, and tie cells are shared among nearby pins (`runs/power_trial_1.rst`).
-The RTL is frozen at commit 7a81830, with the clock-gate change of commit
-a698e6d listed under the RTL freeze in the plan. Tree-stage figures come from
+Its RTL is that of commit 7a81830 with the clock-gate change of commit
+a698e6d, both listed under the RTL freeze in the plan. Tree-stage figures come from
 the run's own tree stage, with placement parasitics at slow; those rows say
 so. The two makes took 4 h 30 min together (release 1.2: 4 h 22 min), and
 each exited with status 0.
 
-Main has moved on from release 1.3 towards release 1.4, which is not signed
-off yet: each clock gate is copied per cluster of its registers and drives
-them through one buf_8 and one level of buf_4 leaves, enables and test
-enables that reach far get buffers placed by location, the enable logic is
-held to a drive floor, and the timing ECO and its rounds time and repair the
-`func` and `shift` modes each under its own case analysis. `make signoff` on
-main builds that candidate, not release 1.3. Its figures so far come from
-trials on release 1.3's placement (`runs/cts_trial_3.rst`,
-`runs/route_trial_10.rst`), listed under Open.
-
-| Target | Specification | Release (`waterfall_tdm`) | Kit update (`waterfall_tdm_eco`) |
+| Target | Specification | Release 1.3 (`waterfall_tdm`) | Release 1.3 kit update (`waterfall_tdm_eco`) |
 | --- | --- | --- | --- |
 | Power at the workload, typical | release 1.3's target: at most 59 mW at the release level and 60.85 mW at the kit-update level, 10% below release 1.1 | **49.49 mW** (release 1.2: 65.33 mW; release 1.1: 65.76 mW), 13.46 mW of it in the clock network (24.0 mW) | **51.04 mW** (release 1.2: 66.83 mW; release 1.1: 67.61 mW), 13.93 mW of it in the clock network |
 | Cell area and cells | (about 29,000 cells) | 1,138,480 um2 in 65,864 placed cells (release 1.2: 1,248,378 um2, 74,039) | 1,145,765 um2 in 66,173 placed cells |
@@ -64,11 +82,11 @@ trials on release 1.3's placement (`runs/cts_trial_3.rst`,
 | DRC (kit deck, no waiver), LVS, routing on Metal1 to Metal5, antennas | clean | DRC 0 violations (all rules in the `--record` run); LVS, routing and antennas pass | DRC 0 violations (all rules in the `--record` run); LVS, routing and antennas pass |
 | Frozen against the release | logic, ports, pins, pin order, outline | | no change of logic, ports, pins, pin order or outline; 746 cells added, 443 removed, 4,218 resized, 1,757 moved, 9,762 nets routed again |
 | Equivalence, netlist against RTL, gate simulation, crossings | pass | pass | pass |
-| Die area | at most 3,560,000 um2 | 3,558,320 um2 (2,301.60 x 1,546.02 um) | same outline |
+| Die area | at most 3,700,000 um2 (3,560,000 for release 1.3) | 3,558,320 um2 (2,301.60 x 1,546.02 um) | same outline |
 | Drain with backlog | 20 halfwords per crossing | 20.000 (bench `test=workload`) | same RTL |
 | Lost hits below watermark | 0 | 0 (bench `test=workload`) | same RTL |
 | Trigger-primitive latency | 5 core cycles, own crossing's frame | exact in every frame of every bench run | same RTL |
-| One channel's ceiling at depth 7 | 4.2 halfwords per crossing | 4.189 (95% bar, bench `test=ceiling`) | same RTL |
+| One channel's ceiling at depth 7 | 4.2 halfwords per crossing (5.25 at depth 9) | 4.189 (95% bar, bench `test=ceiling` of release 1.3) | same RTL |
 | Starting utilization | 46% | 45.6% (1,007,734 um2 of cells, `make check-floorplan`) | |
 | Size | about 29,000 cells (locked plan: 58,000) | 50,092 logic cells at depth 7 (73% over the specification's estimate, see the plan) | same netlist |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | |
@@ -79,57 +97,46 @@ trials on release 1.3's placement (`runs/cts_trial_3.rst`,
 
 ## Open
 
-Closed: the specification and plan, the frozen RTL at WINDOW_DEPTH 7 with
-the clock gates added for power, the bench with its reference model, mutants
-and coverage in CI, the flow from synthesis to GDS with our floorplan, pin,
-grid and scan hooks, a clock structure of our own (trunk with a tree to each
-strip's bands, taps per region, gate copies, the register ring at its site,
-pads shared in the trunk, tree buffers sized to their loads), the review
-(`doc/design_review.rst`, C1 to C5, with C6 to C8 found by sign-off, C9 by a
-reading of the clock gates, C10 in trial and C11 to C16 by a reading of
-release 1.4's gate structure; C7 and C8 closed by the ring site of 280c0b8
-and the channel flags), a timing ECO on the routed database
-that goes on in rounds until sign-off's parasitics show the plan's 0.40 ns
-of setup margin, timing and repairing `func` and `shift` each under its own
-case analysis (`flow/eco.tcl`, `flow/eco_timing.tcl`, `flow/eco_modes.tcl`,
-`flow/timing_rounds.sh`), the kit update by script (`eco/kit_update.py`) and
-its ECO on the frozen release database with rounds of its own on the updated
-kit, the hand-off views of both levels with their read-back check, the
-integration notes (`doc/integration.rst`), early sign-off of the placed
-database in CI, the power budget (`make power-budget`) and its recovery,
-and releases 1.0, 1.1 (release level), 1.2 and 1.3 (both levels, one run
-each).
+Closed: the specification and plan, the RTL frozen at commit 7a81830 with
+the clock gates added for power and `WINDOW_DEPTH` 9 for the drain, the
+bench with its reference model, mutants and coverage in CI, the flow from
+synthesis to GDS with our floorplan, pin, grid and scan hooks, a clock
+structure of our own (trunk with a tree to each strip's bands, taps per
+region, gate copies per cluster of registers with one buf_8 and one level of
+leaves, the register ring at its site), the review (`doc/design_review.rst`,
+C1 to C16, with C1 open), a timing ECO on the routed database that times and repairs
+`func` and `shift` each under its own case analysis and goes on in rounds
+until sign-off's parasitics show the plan's 0.40 ns of setup margin
+(`flow/eco.tcl`, `flow/eco_timing.tcl`, `flow/eco_modes.tcl`,
+`flow/timing_rounds.sh`, with `flow/route_retry.tcl` for DRT-1231), the kit
+update by script (`eco/kit_update.py`) and its ECO on the frozen release
+database, the hand-off views of both levels with their read-back check, the
+integration notes, early sign-off of the placed database in CI, the power
+budget, and releases 1.0 to 1.3.
 
 Open:
 
-- Release 1.4 is not made yet. Its flow is on main: gate copies per cluster
-  of registers with one buf_8 and one level of leaves below each gate,
-  buffers placed by location on far enables and test enables, a drive floor
-  in the enable cones, and a timing ECO that times and repairs `func` and
-  `shift` each under its own case analysis. Its `make signoff` and
-  `make release` from a clean checkout have not run. On release 1.3's
-  placement (`runs/cts_trial_3.rst`, `runs/route_trial_10.rst`; trials and
-  a partial sign-off, not signed off) it reads:
-  - skew at the tree stage 0.208 ns at slow against the plan's 0.30 ns
-    (release 1.3: 0.396 ns), and 0.451 ns by sign-off's timing groups
-    (0.470 ns); routing makes one band of the east region late, since the
-    taps are balanced on placement parasitics;
-  - setup +0.430 ns, hold +0.077 ns and 49.7 mW at the workload by
-    `signoff run --only timing,power` (release 1.3: +0.435 ns, +0.081 ns,
-    49.49 mW), with one timing round instead of two;
-  - 383 delay cells after the ECO (443) against a target of 343, missed;
-    291 of them are the input ports' hold, as in release 1.2;
-  - the gate enables lose 0.299 ns to the kit update's capacitance alone
-    (0.465 ns) against the 0.25 ns of review C1, missed, so C1 stays open;
-  - 6,922 endpoints under exceptions (6,898), traced in
-    `runs/exception_trace_1.rst`.
-
-  The kit-update level's ECO on that trial met its targets in its first
-  round (+0.206 ns, +0.034 ns on the updated rules) where release 1.3 needed
-  three repairing rounds; its report, GDS and sign-off did not run.
+- The layout of `WINDOW_DEPTH` 9 is not signed off. Its `make signoff
+  SIGNOFF_ARGS=--record` and `make release` from a clean checkout, the kit
+  update on its frozen database, sign-off of both levels and the views are
+  still to run to the end. The first run stopped in the ECO on DRT-1231
+  (`runs/route_base_7.rst`), and its routed base starts the ECO at -0.123 ns
+  on the window's ready flag, so the 0.40 ns margin of the plan may need
+  more than the ECO's rounds.
+- No ECO script or patch of release 1.3 is specific to its layout. The ECO,
+  its rounds and the kit update are the same scripts for the new layout, so
+  none is kept outside the build.
+- The bench's condition for one channel (20 halfwords per crossing while no
+  channel holds more than 5.25 of every 20 waiting halfwords) was run for
+  the two inputs of `test=stream` and not proven in general. The uneven
+  survival phase builds no backlog on some seeds (56, 64, 123, 130 and 219)
+  and caught depth 7 on 9 of 387 seeds. A FIGURE line rounds to three
+  decimals, while the checks count exact halfwords.
+- Review C1 (gate-enable loss to the kit update's capacitance) stays open
+  at 0.299 ns against 0.25 ns, and hold repair took 383 delay cells against
+  343, both on release 1.3's placement (`runs/route_trial_10.rst`).
 - The estimate from RTL activities (`make rtl-activity`) reads 8.6 mW above
-  sign-off on release 1.2, in the logic and registers, so it serves to
-  compare trials only.
+  sign-off on release 1.2, so it serves to compare trials only.
 - The kit's TM2.bR deck check is shielded and misses a plain violation, so
   `make layout-check` measures the rule itself.
 
@@ -148,7 +155,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 | `make ci` | the test command of CI: lock, design, bench, mutants and coverage on the RTL, the flow through global placement with its checks, early sign-off of the placed database, the floorplan check and the own checks that need no routing |
 | `make signoff` | from a clean checkout: the flow to GDS and the timing ECO with its rounds, then side by side the release's whole `signoff` run, own checks and views, and the kit update with its rounds, sign-off, withdrawn-cell check, views and kit cases (4 h 15 min in `release_1_3`, the release database after 1 h 46 min); `SIGNOFF_ARGS=--record` writes both levels' rows of `runs/signoff.csv` |
 | `make release` | after that, the `--release` sign-off of both levels side by side on what `make signoff` built, compared with the record (15 min in `release_1_3`) |
-| `make bench` | the twelve bench runs on the RTL |
+| `make bench` | the twelve bench runs on the RTL (`test=stream` holds the one-channel ceiling, the one-channel backlog and the uneven survival; `+test=drain_one` and `+test=survival` also run alone) |
 | `make flow-place`, `make flow-final`, `make flow-eco` | the flow through placement, through routing and GDS, and the timing ECO on the routed database (`make flow-eco-timing` runs its rounds alone) |
 | `make flow-ocv-loss OCV_STAGE=4_cts` | setup slack by path class at slow with and without the OCV derates, on a stage's database |
 | `make flow-gate-report GATE_STAGE=4_cts` | each clock gate's registers, depth, arrival against the clock mean and enable slack (with `GATE_UPDATED_SETRC=build/kit/setRC.tcl`, also with the kit update's capacitance), and the delay cells by the pin they end on |
