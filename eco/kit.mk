@@ -56,8 +56,8 @@ flow-update: kit-update $(UPDATE_RELEASE)/6_final.odb
 	signoff run $(UPDATE_CONFIG) $(UPDATE_VARS) -D results=$(UPDATE_RELEASE) --only parasitics -j 4 --out $(UPDATE_PARASITICS)
 	UPDATE_BASE=$(UPDATE_RELEASE) UPDATE_KIT=$(KIT_DIR) UPDATE_PARASITICS=$(UPDATE_PARASITICS)/parasitics \
 	  UPDATE_RESULTS=$(UPDATE_RESULTS) UPDATE_SETUP_MARGIN=0.2 UPDATE_HOLD_MARGIN=0.05 \
-	  UPDATE_ROUTE_THREADS=$(UPDATE_THREADS) UPDATE_REROUTE=$(UPDATE_REROUTE) \
-	  openroad -no_init -threads $(UPDATE_THREADS) -exit -log $(UPDATE_LOGS)/6_0_update.log eco/update.tcl
+	  UPDATE_ROUTE_THREADS=$(UPDATE_THREADS) UPDATE_REROUTE=$(UPDATE_REROUTE) ROUTE_ACCESS_NETS=$(UPDATE_RESULTS)/access_nets.txt \
+	  flow/route_again.sh openroad -no_init -threads $(UPDATE_THREADS) -exit -log $(UPDATE_LOGS)/6_0_update.log eco/update.tcl
 	UPDATE_DB=$(UPDATE_RESULTS)/6_1_fill.odb UPDATE_KIT=$(KIT_DIR) \
 	  openroad -no_init -threads 4 -exit -log $(UPDATE_LOGS)/6_0_update_masters.log eco/update_masters.tcl
 	cp $(UPDATE_SDC) $(UPDATE_RESULTS)/6_1_fill.sdc

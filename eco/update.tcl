@@ -145,6 +145,7 @@ dict for {name signature} $after {
   }
   incr ripped
 }
+incr ripped [take_up_access_nets $block]
 utl::info FLW 715 "$ripped nets to route again"
 if {$reroute_all} {
   global_route -allow_congestion

@@ -210,17 +210,18 @@ if {[file exists $drc_report]} {
   }
   close $report
 }
+source flow/route_access.tcl
+incr ripped [take_up_access_nets $block]
 utl::info FLW 702 "$ripped nets to route again"
 global_route -end_incremental
-source flow/route_retry.tcl
 set route_args [list -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -or_seed 7 -verbose 1]
-detailed_route_again {*}$route_args
+detailed_route_noting {*}$route_args
 
 # Antennas on the rerouted nets
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas]} break
   repair_antennas
-  detailed_route_again {*}$route_args
+  detailed_route_noting {*}$route_args
 }
 if {[check_antennas]} {
   utl::warn FLW 703 "antenna violations remain after the ECO"

@@ -1,7 +1,7 @@
 # Procedures of the timing passes on routed databases (flow/eco_timing.tcl and
 # eco/update.tcl)
 
-source flow/route_retry.tcl
+source flow/route_access.tcl
 
 # Pin shapes of each net, to find the nets that a stage touches
 proc net_signature {net} {
@@ -84,7 +84,7 @@ proc legalize_changed {block masters} {
 proc route_with_antennas {drc_report threads} {
   set_thread_count $threads
   set route_args [list -output_drc $drc_report -or_seed 7 -verbose 1]
-  detailed_route_again {*}$route_args
+  detailed_route_noting {*}$route_args
   for {set round 0} {$round < 3} {incr round} {
     if {![check_antennas]} break
     # The incremental global route before it may end congested, and a repair
@@ -92,7 +92,7 @@ proc route_with_antennas {drc_report threads} {
     # router refuses (DRT-0352 on the signoff_base_4 database, after a first
     # detailed route with no violation)
     repair_antennas -allow_congestion
-    detailed_route_again {*}$route_args
+    detailed_route_noting {*}$route_args
   }
   check_antennas
 }

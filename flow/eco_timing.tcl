@@ -117,6 +117,7 @@ dict for {name signature} $after {
   }
   incr ripped
 }
+incr ripped [take_up_access_nets $block]
 utl::info FLW 731 "$ripped nets to route again"
 global_route -end_incremental -allow_congestion
 if {[route_with_antennas $::env(TIMING_RESULTS)/timing_pass_route_drc.rpt $::env(TIMING_ROUTE_THREADS)]} {

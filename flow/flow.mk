@@ -69,8 +69,8 @@ flow-eco: flow-routed
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cd $(FLOW_ROOT) && signoff run signoff/waterfall_tdm.toml -D variant=base --only parasitics -j 4 --out $(ECO_PARASITICS)
 	cd $(FLOW_ROOT) && ECO_BASE=$(FLOW_RESULTS) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_RESULTS=$(ECO_RESULTS) \
-	  ECO_SETUP_MARGIN=0.40 ECO_HOLD_MARGIN=0.08 \
-	  openroad -no_init -threads $(ECO_THREADS) -exit -log $(ECO_LOGS)/6_0_eco.log flow/eco.tcl
+	  ECO_SETUP_MARGIN=0.40 ECO_HOLD_MARGIN=0.08 ROUTE_ACCESS_NETS=$(ECO_RESULTS)/access_nets.txt \
+	  flow/route_again.sh openroad -no_init -threads $(ECO_THREADS) -exit -log $(ECO_LOGS)/6_0_eco.log flow/eco.tcl
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(MAKE) --no-print-directory flow-eco-timing
 

@@ -18,8 +18,8 @@ for round in $(seq 1 "$rounds"); do
   if [ "$round" = "$rounds" ]; then
     repair=0
   fi
-  TIMING_PARASITICS=$signoff_out/parasitics TIMING_REPAIR=$repair \
-    openroad -no_init -threads "$TIMING_THREADS" -exit -log "${log_prefix}_$round.log" flow/eco_timing.tcl
+  TIMING_PARASITICS=$signoff_out/parasitics TIMING_REPAIR=$repair ROUTE_ACCESS_NETS="$TIMING_RESULTS/access_nets.txt" \
+    flow/route_again.sh openroad -no_init -threads "$TIMING_THREADS" -exit -log "${log_prefix}_$round.log" flow/eco_timing.tcl
   status=$(cat "$TIMING_RESULTS/timing_pass.status")
   echo "timing round $round of $rounds: $status"
   if [ "$status" != repaired ]; then
