@@ -69,17 +69,36 @@ f9fbd47       retry that captures the router's messages        the name lost
               the ECO legalizes
 e852fac       wires of nets on pins within 20 um of a          same stop
               rerouted net's SRAM pin taken up
-130a720       retry as in f9fbd47, with the name as printed    see below
+130a720       retry as in f9fbd47, with the name as printed    routes, but
+                                                               keeps 441
+                                                               violations
+67269bc       stage stopped, the named nets taken up before    see below
+              the route of a second run
 ============  ===============================================  ===============
 
 To stop guessing, the ECO was run once more with a ``write_db`` and
 ``write_guides`` in place of its detailed route, and the route alone was
-repeated on that database. It stopped on the same pin. With ``net41``'s
-wire taken up it ran through. With the retry of 130a720 the first route
-stopped, the retry logged::
+repeated on that database. It stopped on the same pin, and with ``net41``'s
+wire taken up before the route it ran through.
+
+The make was started again at 20:48 on 130a720, whose retry routes again in
+the same session once it has taken up the named net. The ECO then went
+through::
 
    [WARNING FLW-0709] DRT-1231 on g_channel\[0\].u_buffer.u_sram.u_macro/B_DIN[31]: 1 nets taken up, routing again
+   Timing pass start (func): slow setup WNS 0.096 ns TNS 0.000 ns, fast hold WNS 0.063 ns
 
-and the second route went on through its iterations in the same session
-(ended by hand after the first iteration, once that was seen). The make was
-started again at 20:48 on 130a720.
+but its second route kept 441 violations (276 shorts, 165 spacing) through
+64 iterations, the count that the stopped route had reached, and the first
+timing round stopped::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'g_channel\[5\].u_buffer.occupancy\[1\]$_DFF_PN0_/Q' and net 'g_channel\[5\].u_buffer.occupancy\[1\]' at grid (745200, 392400): found route to 1 pins, expected 2
+
+The stopped route leaves its partial wires behind. Commit 67269bc therefore
+stops the stage instead, with the named nets written to a file, and runs it
+once more from its input database with those wires taken up before the
+route (``flow/route_again.sh``, ``flow/route_access.tcl``). On the database
+written before the ECO's route, the route with ``net41`` taken up first
+converged to 0 violations in its iterations, and the wrapper's first run
+stopped on ``net41``, wrote it and began the second run with it taken up.
+The make was started again at 21:34 on 67269bc.

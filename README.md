@@ -22,9 +22,11 @@ channel with the long packets no longer holds the stream below 20 halfwords
 per crossing, and the bench run `test=stream` checks it. Its layout is
 routed but **not signed off yet**. Its `make signoff SIGNOFF_ARGS=--record`
 (run `route_base_7`, `runs/route_base_7.rst`) reached the routed base
-database and stopped in the timing ECO on DRT-1231, which commit 130a720
-handles; the make was started again on 130a720 and had not ended when this
-README was written. The figures of main so far:
+database and stopped in the timing ECO on DRT-1231, an SRAM pin that lost
+its access points. Commit 67269bc runs such an ECO stage a second time with
+the named net taken up first, which routed clean on that database; the make
+was started again on 67269bc and had not ended when this README was
+written. The figures of main so far:
 
 | Target | Specification | Main at `WINDOW_DEPTH` 9 | Source |
 | --- | --- | --- | --- |
@@ -108,7 +110,7 @@ C1 to C16, with C1 open), a timing ECO on the routed database that times and rep
 `func` and `shift` each under its own case analysis and goes on in rounds
 until sign-off's parasitics show the plan's 0.40 ns of setup margin
 (`flow/eco.tcl`, `flow/eco_timing.tcl`, `flow/eco_modes.tcl`,
-`flow/timing_rounds.sh`, with `flow/route_retry.tcl` for DRT-1231), the kit
+`flow/timing_rounds.sh`, with `flow/route_again.sh` for DRT-1231), the kit
 update by script (`eco/kit_update.py`) and its ECO on the frozen release
 database, the hand-off views of both levels with their read-back check, the
 integration notes, early sign-off of the placed database in CI, the power
@@ -119,10 +121,11 @@ Open:
 - The layout of `WINDOW_DEPTH` 9 is not signed off. Its `make signoff
   SIGNOFF_ARGS=--record` and `make release` from a clean checkout, the kit
   update on its frozen database, sign-off of both levels and the views are
-  still to run to the end. The first run stopped in the ECO on DRT-1231
-  (`runs/route_base_7.rst`), and its routed base starts the ECO at -0.123 ns
-  on the window's ready flag, so the 0.40 ns margin of the plan may need
-  more than the ECO's rounds.
+  still to run to the end. The first runs stopped in the ECO on DRT-1231
+  and then in its first timing round on RSZ-0074 (`runs/route_base_7.rst`).
+  The routed base starts the ECO at -0.123 ns on the window's ready flag,
+  and the ECO's first pass reached +0.096 ns, so the plan's 0.40 ns margin
+  rests on the timing rounds.
 - No ECO script or patch of release 1.3 is specific to its layout. The ECO,
   its rounds and the kit update are the same scripts for the new layout, so
   none is kept outside the build.
