@@ -93,7 +93,16 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Buffers stay, so that the enable buffers placed by location in
 # flow/clock_trunk.tcl are not taken back on paths with slack to spare
-repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_buffer_removal -verbose
+# Rebuffering can stop with RSZ-0074 on a net whose global route reaches only
+# some of its pins (the first timing round of the release run of 67269bc), so
+# the setup repair then goes on without buffering.
+if {[catch {repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_buffer_removal -verbose} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  utl::warn FLW 753 "setup repair stopped on RSZ-0074, going on without buffering"
+  repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_buffer_removal -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -max_buffer_percent 10 -verbose
 repair_shift $::env(TIMING_SETUP_MARGIN) $::env(TIMING_HOLD_MARGIN) -max_buffer_percent 10
 timing_figures "Timing pass repaired"
