@@ -101,4 +101,26 @@ route (``flow/route_again.sh``, ``flow/route_access.tcl``). On the database
 written before the ECO's route, the route with ``net41`` taken up first
 converged to 0 violations in its iterations, and the wrapper's first run
 stopped on ``net41``, wrote it and began the second run with it taken up.
-The make was started again at 21:34 on 67269bc.
+The make was started again at 21:34 on 67269bc. The ECO's first run stopped
+on ``net41`` and wrote it, the second took it up (``FLW-0752``) and its route
+ended with 0 violations::
+
+   Timing pass start (func): slow setup WNS 0.096 ns TNS 0.000 ns, fast hold WNS 0.063 ns
+
+The first timing round then stopped with the same RSZ-0074 in its setup
+repair, so the RSZ-0074 is not a remnant of the stopped route. Commit
+9e2b6f0 repeats the setup repair without buffering after that error, and
+``make flow-eco-timing`` was run by hand in the same checkout from the ECO's
+database::
+
+   [WARNING FLW-0753] setup repair stopped on RSZ-0074, going on without buffering
+   Timing pass repaired (func): slow setup WNS 0.268 ns TNS 0.000 ns, fast hold WNS 0.081 ns
+   Timing pass start (func): slow setup WNS -0.031 ns TNS -0.051 ns, fast hold WNS 0.063 ns
+   Timing pass repaired (func): slow setup WNS 0.304 ns TNS 0.000 ns, fast hold WNS 0.080 ns
+
+Routing the repaired nets gave back 0.30 ns in the first round, so the rounds
+do not approach the plan's 0.40 ns here. The third round was still running
+when the work stopped, and nothing after it (GDS, sign-off, the kit update)
+ran. The cause to read next is the window's ready flag to the packer, which
+crosses about 250 um, and what routing does to the nets that repair changes
+on it.

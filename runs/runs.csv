@@ -83,4 +83,4 @@ cts_trial_3_t10,tree stage on release_1_3's placement (t8 after review C11 to C1
 cts_trial_3_t12,tree stage on release_1_3's placement (t10 with lone registers buffered; skew 0.208; power estimate),0.407,0.000,0.051,,,1146204,51.9,66555,320,0,3815,49.0,cts_trial_3.rst
 route_trial_10_base,routed base of the committed flow on release_1_3's placement (flow mode; skew 0.405 by the clock report),0.124,0.000,0.031,0,,1146802,51.9,66601,328,0,3815,,route_trial_10.rst
 route_trial_10,release level after the ECO (one timing round; signoff --only timing and power; skew 0.451 by sign-off),0.430,0.000,0.077,0,,1148056,52.0,66690,383,0,3814,49.7,route_trial_10.rst
-route_base_7,routed base of WINDOW_DEPTH 9 (flow extraction; tree-stage skew 0.206; sign-off parasitics: func setup -0.123; ECO stopped on DRT-1231),-0.967,-34.323,-0.046,0,0,1233389,52.6,73951,300,0,4152,,route_base_7.rst
+route_base_7,routed base of WINDOW_DEPTH 9 (flow extraction; tree-stage skew 0.206; sign-off parasitics: func setup -0.123 at the base, +0.096 after the ECO, -0.031 after round 1),-0.967,-34.323,-0.046,0,0,1233389,52.6,73951,300,0,4152,,route_base_7.rst

@@ -24,9 +24,9 @@ routed but **not signed off yet**. Its `make signoff SIGNOFF_ARGS=--record`
 (run `route_base_7`, `runs/route_base_7.rst`) reached the routed base
 database and stopped in the timing ECO on DRT-1231, an SRAM pin that lost
 its access points. Commit 67269bc runs such an ECO stage a second time with
-the named net taken up first, which routed clean on that database; the make
-was started again on 67269bc and had not ended when this README was
-written. The figures of main so far:
+the named net taken up first, and the ECO then routed with 0 violations.
+Its timing rounds (with commit 9e2b6f0, by hand) did not approach the plan's
+0.40 ns, and the run stopped there. The figures of main so far:
 
 | Target | Specification | Main at `WINDOW_DEPTH` 9 | Source |
 | --- | --- | --- | --- |
@@ -42,7 +42,7 @@ written. The figures of main so far:
 | Size | about 29,000 cells (locked plan: 58,000) | 55,810 logic cells (92% over the estimate, see the plan) | synthesis |
 | Clock skew over the `clk` registers | 0.30 ns at the tree stage (plan) | 0.206 ns at slow at the tree stage, 0.415 ns on the routed base | `route_base_7` |
 | Registers at ports within the clock mean | 0.35 ns at the tree stage | 0.065 ns at slow | `route_base_7` |
-| Setup at slow, release level | slack >= 0, 0.40 ns kept for the kit update (plan) | -0.123 ns on sign-off's parasitics of the routed base, +0.045 ns after the ECO's repair, before its routing | `route_base_7`, not signed off |
+| Setup at slow, release level | slack >= 0, 0.40 ns kept for the kit update (plan) | -0.123 ns on sign-off's parasitics of the routed base, +0.096 ns after the ECO, then -0.031 ns after the first timing round's routing (+0.268 ns before it); hold +0.063 ns | `route_base_7`, not signed off |
 
 Release 1.3 (commit f370f2b, `WINDOW_DEPTH` 7) is the last signed-off
 release. It meets every target below, but not the drain with one channel
@@ -121,11 +121,10 @@ Open:
 - The layout of `WINDOW_DEPTH` 9 is not signed off. Its `make signoff
   SIGNOFF_ARGS=--record` and `make release` from a clean checkout, the kit
   update on its frozen database, sign-off of both levels and the views are
-  still to run to the end. The first runs stopped in the ECO on DRT-1231
-  and then in its first timing round on RSZ-0074 (`runs/route_base_7.rst`).
-  The routed base starts the ECO at -0.123 ns on the window's ready flag,
-  and the ECO's first pass reached +0.096 ns, so the plan's 0.40 ns margin
-  rests on the timing rounds.
+  still to run to the end. The ECO now routes clean, but its timing rounds
+  lose their repair to routing (+0.268 ns repaired, -0.031 ns routed) on the
+  window's ready flag to the packer, and the plan's 0.40 ns margin is not
+  reached (`runs/route_base_7.rst`).
 - No ECO script or patch of release 1.3 is specific to its layout. The ECO,
   its rounds and the kit update are the same scripts for the new layout, so
   none is kept outside the build.
