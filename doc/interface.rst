@@ -197,11 +197,11 @@ An idle slot stands only while the packet due next is not yet whole in its
 window. A window takes at most two halfwords per cycle from its buffer, and
 the room for them is judged from the count before the packer's take. With
 the block's ``WINDOW_DEPTH`` of 9, a channel sending full packets of 7
-halfwords gets one packet out every 4 cycles, so one channel fills its
-window at up to 5.25 halfwords per crossing. The stream therefore keeps 20
-halfwords per crossing while no channel holds more than 5.25 of every 20
-waiting halfwords (26%), and otherwise drains at that channel's pace. Only
-this depth is supported.
+halfwords gets one packet out every 4 cycles (5.25 halfwords per crossing),
+and 28 data slots always span at least 4 cycles. The stream therefore keeps
+20 halfwords per crossing while no channel holds more than a quarter of the
+waiting halfwords, and otherwise drains at that channel's pace. Only this
+depth is supported.
 
 Buffers, truncation and throttle
 --------------------------------

@@ -497,5 +497,6 @@ average, but when the packer splits the busy channel's packet at a word end
 with only the header in the first word, the take of one halfword leaves
 room for only one halfword of refill, and the next packet is whole one
 cycle late. Depth 9 keeps the refill at two halfwords a cycle after such a
-split, so the stream stays at 20 halfwords per crossing while no channel
-holds more than 5.25 of every 20 waiting halfwords.
+split. Since 28 data slots always span at least 4 cycles, the stream stays
+at 20 halfwords per crossing while no channel holds more than a quarter of
+the waiting halfwords.

@@ -49,6 +49,5 @@ our estimate from its cell count, above
 the die-area goal of 3.7 mm2. Depth 9 gives a die of 2,344.80 by 1,576.26 um
 (3,696,021 um2) at 46.0%, so the block uses depth 9 (commit a9acf8c).
 
-Not checked: the condition stated in the specification (20 halfwords per
-crossing while no channel holds more than 5.25 of every 20 waiting
-halfwords) was run for these two inputs and not proven in general.
+Not checked: the condition stated in the specification for one channel was
+run for these two inputs and not proven in general.

@@ -129,7 +129,7 @@ Open:
   its rounds and the kit update are the same scripts for the new layout, so
   none is kept outside the build.
 - The bench's condition for one channel (20 halfwords per crossing while no
-  channel holds more than 5.25 of every 20 waiting halfwords) was run for
+  channel holds more than a quarter of the waiting halfwords) was run for
   the two inputs of `test=stream` and not proven in general. The uneven
   survival phase builds no backlog on some seeds (56, 64, 123, 130 and 219)
   and caught depth 7 on 9 of 387 seeds. A FIGURE line rounds to three
