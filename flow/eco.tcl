@@ -93,6 +93,9 @@ timing_figures "ECO start"
 timing_mode func
 timing_figures "ECO start"
 global_route -start_incremental
+source flow/buffer_chains.tcl
+utl::info FLW 761 "[remove_idle_buffer_chains $block] buffers of idle chains taken out"
+timing_figures "ECO chains out"
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Buffers stay, so that the enable buffers placed by location in
 # flow/clock_trunk.tcl are not taken back on paths with slack to spare
