@@ -4,12 +4,17 @@
 # net, each driving only the next, between a driver and a load that lie close
 # together. On the routed base of WINDOW_DEPTH 9 (run route_base_7) three such
 # chains of 15, 18 and 22 buffers sat on channel 5's admission logic, their
-# drivers and loads 29 to 151 um apart, and the 22 buffers of one of them added
-# about 2.5 ns to the worst path of the timing rounds. A chain of three or more
+# drivers and loads 29 to 151 um apart, and the 22 buffers of one of them made
+# 2.78 ns of the worst path of the timing rounds. A chain of three or more
 # signal buffers is taken out when its driver and the farthest load of its last
 # buffer are closer than chain_span_per_buffer um for each buffer in it, so
-# that repeaters along a long wire stay. Clock nets and do-not-touch cells are
-# left alone. The repair that follows buffers the net again where it needs it.
+# that repeaters along a long wire stay. Clock nets, do-not-touch cells and
+# chains with a hold buffer in them are left alone: the kit update's hold repair
+# builds chains of buf cells as delay, once the delay cells are withdrawn. The
+# repair that follows buffers the net again where it needs it. Only the ECO's
+# first pass (flow/eco.tcl) takes chains out: in the timing rounds, a removal
+# after the incremental global route stopped with GRT-0703 (run eco_base_4),
+# and the rounds of that run built no chain of their own.
 
 set chain_span_per_buffer 100.0
 set chain_shortest 3
@@ -90,6 +95,14 @@ proc idle_buffer_chains {block} {
       lappend chain $last
     }
     if {[llength $chain] < $chain_shortest} continue
+    # Hold repair's buffers (named hold) are delay on purpose
+    set hold 0
+    foreach inst $chain {
+      if {[string match hold* [$inst getName]]} {
+        set hold 1
+      }
+    }
+    if {$hold} continue
     set output_net [buffer_output_net $last]
     if {$output_net eq "NULL" || [$output_net getSigType] ne "SIGNAL" || [llength [$output_net getBTerms]] > 0} continue
     set loads {}

@@ -90,9 +90,6 @@ estimate_parasitics -placement
 read_spef -corner slow $::env(TIMING_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(TIMING_PARASITICS)/fast_1p32V_m40C.spef
 global_route -start_incremental
-source flow/buffer_chains.tcl
-utl::info FLW 761 "[remove_idle_buffer_chains $block] buffers of idle chains taken out"
-timing_figures "Timing pass chains out"
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Buffers stay, so that the enable buffers placed by location in
 # flow/clock_trunk.tcl are not taken back on paths with slack to spare
