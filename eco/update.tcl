@@ -104,14 +104,15 @@ timing_mode func
 timing_figures "Update without withdrawn cells"
 
 # Repair, with global routing for the guides of the nets that it changes
-# Setup repair keeps every buffer, since a removal merges routes (GRT-0703 above).
+# Setup repair keeps every buffer, since a removal merges routes (GRT-0703 above),
+# and swaps no pins, since the SPEF does not follow a swap (flow/eco_modes.tcl).
 set reroute_all [expr {$::env(UPDATE_REROUTE) eq "all"}]
 if {!$reroute_all} {
   global_route
   global_route -start_incremental
 }
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(UPDATE_SETUP_MARGIN) -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(UPDATE_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(UPDATE_HOLD_MARGIN) -max_buffer_percent 40 -verbose
 repair_shift $::env(UPDATE_SETUP_MARGIN) $::env(UPDATE_HOLD_MARGIN) -max_buffer_percent 40
 timing_figures "Update repaired"

@@ -98,8 +98,9 @@ utl::info FLW 761 "[remove_idle_buffer_chains $block] buffers of idle chains tak
 timing_figures "ECO chains out"
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Buffers stay, so that the enable buffers placed by location in
-# flow/clock_trunk.tcl are not taken back on paths with slack to spare
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+# flow/clock_trunk.tcl are not taken back on paths with slack to spare; no pins
+# are swapped, since the SPEF does not follow a swap (flow/eco_modes.tcl)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_shift $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 timing_figures "ECO repaired"

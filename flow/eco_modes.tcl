@@ -44,6 +44,13 @@ proc timing_figures {label} {
   return $figures
 }
 
+# Setup repair on sign-off's SPEF swaps no pins (-skip_pin_swap in every pass on a
+# routed database). A swap moves a load of a net to another input of the same gate,
+# and the SPEF's network of that net has no node at the new pin, so the timer
+# gives the net no wire delay or slew there. On the ch5 occupancy path of the kit
+# update, a swap at the far end of a 0.35 pF net read 0.24 ns of gain that the
+# routed result did not have.
+
 # Repair in shift once func is repaired, then func setup again; starts and ends in func
 # Setup repair keeps every buffer here, since a removal in one mode can undo the
 # other mode's hold repair. Hold repair in shift keeps only the setup of shift's
@@ -51,10 +58,10 @@ proc timing_figures {label} {
 proc repair_shift {setup_margin hold_margin args} {
   set func_setup [worst_slack -corner slow -max]
   timing_mode shift
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -verbose
   repair_timing -hold -hold_margin $hold_margin {*}$args -verbose
   timing_mode func
   if {[worst_slack -corner slow -max] < $func_setup} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -verbose
   }
 }

@@ -95,13 +95,14 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # flow/clock_trunk.tcl are not taken back on paths with slack to spare
 # Rebuffering can stop with RSZ-0074 on a net whose global route reaches only
 # some of its pins (the first timing round of the release run of 67269bc), so
-# the setup repair then goes on without buffering.
-if {[catch {repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_buffer_removal -verbose} message]} {
+# the setup repair then goes on without buffering. No pins are swapped, since
+# the SPEF does not follow a swap (flow/eco_modes.tcl).
+if {[catch {repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose} message]} {
   if {![string match *RSZ-0074* $message]} {
     error $message
   }
   utl::warn FLW 753 "setup repair stopped on RSZ-0074, going on without buffering"
-  repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_buffer_removal -skip_buffering -verbose
+  repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_buffering -verbose
 }
 repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -max_buffer_percent 10 -verbose
 repair_shift $::env(TIMING_SETUP_MARGIN) $::env(TIMING_HOLD_MARGIN) -max_buffer_percent 10
