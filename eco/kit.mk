@@ -51,12 +51,15 @@ kit-cases: kit-update
 # ORFS on the updated kit. It runs beside the release's sign-off, whose -j 8 and
 # these 6 threads fill the machine.
 UPDATE_THREADS := 6
+# Output slew above which a driver on a path below the setup margin gets a buffer
+# in the update and its rounds (flow/weak_drivers.tcl)
+WEAK_DRIVER_SLEW := 0.4
 flow-update: kit-update $(UPDATE_RELEASE)/6_final.odb
 	mkdir -p $(UPDATE_RESULTS) $(UPDATE_LOGS) $(UPDATE_REPORTS)
 	signoff run $(UPDATE_CONFIG) $(UPDATE_VARS) -D results=$(UPDATE_RELEASE) --only parasitics -j 4 --out $(UPDATE_PARASITICS)
 	UPDATE_BASE=$(UPDATE_RELEASE) UPDATE_KIT=$(KIT_DIR) UPDATE_PARASITICS=$(UPDATE_PARASITICS)/parasitics \
 	  UPDATE_RESULTS=$(UPDATE_RESULTS) UPDATE_SETUP_MARGIN=0.2 UPDATE_HOLD_MARGIN=0.05 \
-	  UPDATE_ROUTE_THREADS=$(UPDATE_THREADS) UPDATE_REROUTE=$(UPDATE_REROUTE) ROUTE_ACCESS_NETS=$(UPDATE_RESULTS)/access_nets.txt \
+	  UPDATE_ROUTE_THREADS=$(UPDATE_THREADS) UPDATE_REROUTE=$(UPDATE_REROUTE) WEAK_DRIVER_SLEW=$(WEAK_DRIVER_SLEW) ROUTE_ACCESS_NETS=$(UPDATE_RESULTS)/access_nets.txt \
 	  flow/route_again.sh openroad -no_init -threads $(UPDATE_THREADS) -exit -log $(UPDATE_LOGS)/6_0_update.log eco/update.tcl
 	UPDATE_DB=$(UPDATE_RESULTS)/6_1_fill.odb UPDATE_KIT=$(KIT_DIR) \
 	  openroad -no_init -threads 4 -exit -log $(UPDATE_LOGS)/6_0_update_masters.log eco/update_masters.tcl
@@ -75,7 +78,7 @@ flow-update-timing: kit-update
 	TIMING_LIBERTY=$(KIT_DIR)/lib TIMING_SETRC=$(KIT_DIR)/setRC.tcl \
 	  TIMING_DONT_USE="$$(cat $(KIT_DIR)/withdrawn.txt)" TIMING_DB=$(UPDATE_RESULTS)/6_final.odb \
 	  TIMING_RESULTS=$(UPDATE_RESULTS) TIMING_SETUP_MARGIN=0.2 TIMING_HOLD_MARGIN=0.05 \
-	  TIMING_SETUP_TARGET=0.10 TIMING_HOLD_TARGET=0.02 \
+	  TIMING_SETUP_TARGET=0.10 TIMING_HOLD_TARGET=0.02 WEAK_DRIVER_SLEW=$(WEAK_DRIVER_SLEW) \
 	  TIMING_ROUTE_THREADS=$(UPDATE_THREADS) TIMING_THREADS=$(UPDATE_THREADS) ROUNDS_AFTER="$(UPDATE_MASTERS)" \
 	  flow/timing_rounds.sh 4 $(UPDATE_LOGS)/6_0_update_timing $(UPDATE_TIMING_PARASITICS) \
 	    $(UPDATE_CONFIG) $(UPDATE_VARS) -D results=$(UPDATE_RESULTS)

@@ -113,6 +113,9 @@ if {!$reroute_all} {
 }
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(UPDATE_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose
+# Weak drivers that repair left on paths below the margin get a buffer each
+source flow/weak_drivers.tcl
+buffer_weak_drivers $::env(UPDATE_SETUP_MARGIN) $::env(WEAK_DRIVER_SLEW) sg13g2_buf_4
 repair_timing -hold -hold_margin $::env(UPDATE_HOLD_MARGIN) -max_buffer_percent 40 -verbose
 repair_shift $::env(UPDATE_SETUP_MARGIN) $::env(UPDATE_HOLD_MARGIN) -max_buffer_percent 40
 timing_figures "Update repaired"

@@ -104,6 +104,12 @@ if {[catch {repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip
   utl::warn FLW 753 "setup repair stopped on RSZ-0074, going on without buffering"
   repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_buffering -verbose
 }
+# With WEAK_DRIVER_SLEW set (the kit update's rounds), weak drivers that repair
+# left on paths below the margin get a buffer each (flow/weak_drivers.tcl)
+if {[info exists ::env(WEAK_DRIVER_SLEW)]} {
+  source flow/weak_drivers.tcl
+  buffer_weak_drivers $::env(TIMING_SETUP_MARGIN) $::env(WEAK_DRIVER_SLEW) sg13g2_buf_4
+}
 repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -max_buffer_percent 10 -verbose
 repair_shift $::env(TIMING_SETUP_MARGIN) $::env(TIMING_HOLD_MARGIN) -max_buffer_percent 10
 timing_figures "Timing pass repaired"
