@@ -105,14 +105,15 @@ timing_figures "Update without withdrawn cells"
 
 # Repair, with global routing for the guides of the nets that it changes
 # Setup repair keeps every buffer, since a removal merges routes (GRT-0703 above),
-# and swaps no pins, since the SPEF does not follow a swap (flow/eco_modes.tcl).
+# swaps no pins, since the SPEF does not follow a swap, and goes on without
+# buffering where rebuffering stops on RSZ-0074 (flow/eco_modes.tcl).
 set reroute_all [expr {$::env(UPDATE_REROUTE) eq "all"}]
 if {!$reroute_all} {
   global_route
   global_route -start_incremental
 }
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(UPDATE_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose
+repair_setup_or_size $::env(UPDATE_SETUP_MARGIN)
 # Weak drivers that repair left on paths below the margin get a buffer each
 source flow/weak_drivers.tcl
 buffer_weak_drivers $::env(UPDATE_SETUP_MARGIN) $::env(WEAK_DRIVER_SLEW) sg13g2_buf_4

@@ -51,6 +51,20 @@ proc timing_figures {label} {
 # update, a swap at the far end of a 0.35 pF net read 0.24 ns of gain that the
 # routed result did not have.
 
+# Setup repair that goes on without buffering where rebuffering stops with
+# RSZ-0074 on a net whose global route reaches only some of its pins (the first
+# timing round of the release run of 67269bc, and the kit update on the
+# database of eco_base_5 once pin swaps were left out)
+proc repair_setup_or_size {margin} {
+  if {[catch {repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_pin_swap -verbose} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    utl::warn FLW 753 "setup repair stopped on RSZ-0074, going on without buffering"
+    repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_pin_swap -skip_buffering -verbose
+  }
+}
+
 # Repair in shift once func is repaired, then func setup again; starts and ends in func
 # Setup repair keeps every buffer here, since a removal in one mode can undo the
 # other mode's hold repair. Hold repair in shift keeps only the setup of shift's

@@ -93,17 +93,9 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Buffers stay, so that the enable buffers placed by location in
 # flow/clock_trunk.tcl are not taken back on paths with slack to spare
-# Rebuffering can stop with RSZ-0074 on a net whose global route reaches only
-# some of its pins (the first timing round of the release run of 67269bc), so
-# the setup repair then goes on without buffering. No pins are swapped, since
-# the SPEF does not follow a swap (flow/eco_modes.tcl).
-if {[catch {repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose} message]} {
-  if {![string match *RSZ-0074* $message]} {
-    error $message
-  }
-  utl::warn FLW 753 "setup repair stopped on RSZ-0074, going on without buffering"
-  repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_buffering -verbose
-}
+# Setup repair goes on without buffering where rebuffering stops on RSZ-0074,
+# and swaps no pins, since the SPEF does not follow a swap (flow/eco_modes.tcl).
+repair_setup_or_size $::env(TIMING_SETUP_MARGIN)
 # With WEAK_DRIVER_SLEW set (the kit update's rounds), weak drivers that repair
 # left on paths below the margin get a buffer each (flow/weak_drivers.tcl)
 if {[info exists ::env(WEAK_DRIVER_SLEW)]} {
