@@ -84,3 +84,6 @@ cts_trial_3_t12,tree stage on release_1_3's placement (t10 with lone registers b
 route_trial_10_base,routed base of the committed flow on release_1_3's placement (flow mode; skew 0.405 by the clock report),0.124,0.000,0.031,0,,1146802,51.9,66601,328,0,3815,,route_trial_10.rst
 route_trial_10,release level after the ECO (one timing round; signoff --only timing and power; skew 0.451 by sign-off),0.430,0.000,0.077,0,,1148056,52.0,66690,383,0,3814,49.7,route_trial_10.rst
 route_base_7,routed base of WINDOW_DEPTH 9 (flow extraction; tree-stage skew 0.206; sign-off parasitics: func setup -0.123 at the base, +0.096 after the ECO, -0.031 after round 1),-0.967,-34.323,-0.046,0,0,1233389,52.6,73951,300,0,4152,,route_base_7.rst
+eco_base_4,release level after the ECO and three timing rounds on the routed base of route_base_7 (sign-off slack; skew 0.465 by sign-off),0.311,0.000,0.064,0,0,1234218,52.7,73982,351,0,4151,52.41,eco_base_4.rst
+eco_base_5,release level after the ECO and three timing rounds without pin swaps on the routed base of route_base_7 (sign-off slack; skew 0.465 by sign-off),0.319,0.000,0.064,0,0,1234248,52.7,73983,350,0,4151,52.41,eco_base_5.rst
+eco_base_5,kit-update level after the update with two weak-driver buffers and one timing round (sign-off slack on the updated kit; skew 0.521 by sign-off),0.208,0.000,0.036,0,0,1239937,53.0,74053,0,0,0,53.81,eco_base_5.rst
