@@ -78,8 +78,8 @@ VSS   16     59.2, then every 150 up to 2,309.2       3.0 and 1,573.2
 ===== ====== ======================================== ========================
 
 The static drop figure assumes that the chip feeds each strap only at its
-two ends (the y positions above). In that case run release_1_3 reads
-6.5 mV (0.543%) on VDD and 0.363% on VSS at the workload's 49.49 mW, against
+two ends (the y positions above). In that case run eco_base_5 reads
+5.45 mV (0.455%) on VDD and 0.336% on VSS at the workload's 52.41 mW, against
 a limit of 2% of each rail (24 mV at 1.2 V). Both are typical-corner
 estimates. The chip must connect every
 strap of both nets at least at both ends. Feeding a strap at more points
@@ -120,29 +120,29 @@ stable.
 The timing models carry the block's clock insertion delay in their arcs
 from the clock pins. The core clock runs on a trunk of our own from the
 ``clk`` pin to taps in each region of the block (see the plan, section Power,
-clock and scan). The release views of run release_1_3 (commit f370f2b)
-give ``clk`` insertion of 1.963 to 3.236 ns at slow, 1.213 to 2.014 ns at
-typical and 0.809 to 1.325 ns at fast, the earliest being the SRAM clock
-pins, which lead their registers by design; sign-off put the mean over the
-registers at 3.017 ns at slow. ``ring_clk`` insertion is 0.854 to 1.080 ns
-at slow, 0.542 to 0.693 ns at typical and 0.363 to 0.465 ns at fast. The
-kit-update level's views read 2.018 to 3.355 ns and 1.245 to 2.068 ns for
-``clk`` at slow and typical, with a mean of 3.100 ns at slow, so the chip
-should take the latency from the views of ``make views`` of its level, not
-from this page.
+clock and scan). The release-level views of run eco_base_5 (commit 675e651)
+give ``clk`` insertion of 1.855 to 3.272 ns at slow, 1.146 to 2.020 ns at
+typical and 0.764 to 1.328 ns at fast, the earliest being the
+SRAM clock pins, which lead their registers by design; sign-off put the mean
+over the registers at 3.039 ns at slow. ``ring_clk`` insertion is 0.850 to
+1.075 ns at slow, 0.541 to 0.691 ns at typical and 0.363 to 0.464 ns at
+fast. The kit-update level's views (commit 33de5bd) read 1.911 to 3.409 ns
+at slow, 1.178 to 2.099 ns at typical and 0.782 to 1.372 ns at fast for
+``clk``, with a mean of 3.129 ns at slow, so the chip should take the
+latency from the views of ``make views`` of its level, not from this page.
 
 The models carry no OCV derates. With the block's 5% derates, flat timing
-of release_1_3 needed 0.163 to 0.202 ns more input setup and hold at slow
-than the model states (0.101 to 0.124 ns at typical, 0.067 to 0.082 ns at
-fast), so the chip must keep that margin at the block's inputs or time the
-block flat. The model has a late clock-to-output arc only, and the early
-arrival lay within 0.2 ps of it.
+of eco_base_5's release level read setup 0.052 to 0.206 ns and hold 0.048 to
+0.206 ns off the model at slow (0.030 to 0.128 ns at typical, 0.020 to
+0.086 ns at fast), so the chip must keep that margin at the block's inputs
+or time the block flat. The model has a late clock-to-output arc only, and
+the early arrival lay within 1.9 ps of it.
 
 The port budgets of the interface specification (section Ports) count from
 the mean clock arrival at the block's registers, not from the clock pin, so
 a chip register that talks to the block must be balanced against that
 insertion. Sign-off allows the port registers 0.5 ns from the mean. Run
-release_1_3 read 0.163 ns at slow, 0.096 ns at typical and 0.060 ns at
+eco_base_5 read 0.178 ns at slow, 0.110 ns at typical and 0.067 ns at
 fast (1.304 ns with the earlier tree in signoff_base_2). Sign-off drives every input with an
 sg13g2_buf_4 and loads every output with 10 fF.
 
@@ -191,9 +191,9 @@ Chains 0 to 6 hold the ``clk`` flops, with lengths that differ by at most one
 flop, and chain 7 holds the ``ring_clk`` flops. No chain mixes clocks, so
 there are no lockup latches, and the SRAMs are not scanned. The chain lengths
 are those of the release netlist. In the shift mode the scan ports have
-10 ns outside the block and every other port 16 ns. In run release_1_3 a
+10 ns outside the block and every other port 16 ns. In run eco_base_5 a
 shift through all eight chains at 40 ns passed on the final database, and
-hold in the shift mode held +0.081 ns at fast.
+hold in the shift mode held +0.064 ns at fast.
 
 Register ring
 -------------
@@ -269,9 +269,9 @@ ports, pins, outline, logic  as built                   as in the release
 ============================ ========================== ======================
 
 The chip must time and verify each level with that level's own models,
-parasitics, netlist and GDS. Both levels are signed off in release 1.3 (run
-release_1_3, commit f370f2b), which keeps the ports, pins, outline and
-function of the earlier releases. It adds clock gates to registers that hold
-their value, sizes the clock tree's buffers to their loads and shares tie
-cells, for 49.49 mW at the workload in place of 65.33 mW. The figures are listed in the project overview (waterfall-tdm,
-section Targets and results).
+parasitics, netlist and GDS. The layout of ``WINDOW_DEPTH`` 9 is signed off
+in run eco_base_5 (the release level at commit 675e651, the kit-update level
+at commit 33de5bd), with the die above; that run is not a release. Release 1.3 (run release_1_3, commit f370f2b) is the last
+release, at ``WINDOW_DEPTH`` 7 on a die of 2,301.60 by 1,546.02 um, and its
+views and GDS do not fit this page's outline. The figures are listed in the
+project overview (waterfall-tdm, section Targets and results).

@@ -163,7 +163,12 @@ targets of 0.10 ns and 0.02 ns. Each pass times the ``func`` and ``shift``
 modes under their own case analysis, as sign-off does, and repairs ``func``
 first, then ``shift``, then ``func`` setup again if ``shift``'s hold repair
 took from it (``flow/eco_modes.tcl``). A round stops only when both modes
-read the targets. With the test controls free, as the flow mode leaves them,
+read the targets. Setup repair on sign-off's parasitics swaps no pins: the
+SPEF's network of a net has no node at a pin that a swap moves a load to, so
+the timer reads no wire delay there. The kit update also puts a buffer at
+each driver over 0.4 ns of slew on a path below its margin
+(``flow/weak_drivers.tcl``), where rebuffering stops; the release level's
+ECO does not. With the test controls free, as the flow mode leaves them,
 the passes had also repaired ``scan_en`` into the gates' test enables at the
 core period, a path that only the 40 ns ``shift`` mode has.
 

@@ -7,7 +7,7 @@ channels each pass through zero suppression into their own two-port
 triggered events and the trigger primitives as one 384-bit frame per bunch
 crossing, three 128-bit words, to the serializer beside the east edge.
 
-![Routed base database of WINDOW_DEPTH 9 before its ECO (ORFS's final report image, run route_base_7): eight SRAMs in two columns of facing pairs, the west strip of channel inputs and the east region of windows, packer, crossbar and the register ring](runs/route_base_7.png)
+![Layout of WINDOW_DEPTH 9 after the timing ECO, the release level that sign-off passed (ORFS's final report image, run eco_base_5): eight SRAMs in two columns of facing pairs, the west strip of channel inputs and the east region of windows, packer, crossbar and the register ring](runs/eco_base_5.png)
 
 The ports and registers are specified in `doc/interface.rst`, the
 floorplan, clocking and budgets in `doc/plan.rst`, the review of the plan
@@ -20,29 +20,49 @@ in `doc/design_review.rst` and the bench and own checks in
 Main holds the drain repair: `WINDOW_DEPTH` is 9 (commit a9acf8c), so one
 channel with the long packets no longer holds the stream below 20 halfwords
 per crossing, and the bench run `test=stream` checks it. Its layout is
-routed but **not signed off yet**. Its `make signoff SIGNOFF_ARGS=--record`
-(run `route_base_7`, `runs/route_base_7.rst`) reached the routed base
-database and stopped in the timing ECO on DRT-1231, an SRAM pin that lost
-its access points. Commit 67269bc runs such an ECO stage a second time with
-the named net taken up first, and the ECO then routed with 0 violations.
-Its timing rounds (with commit 9e2b6f0, by hand) did not approach the plan's
-0.40 ns, and the run stopped there. The figures of main so far:
+signed off at both levels in run `eco_base_5` (`runs/eco_base_5.rst`):
+**SIGNOFF PASS** on the release level `waterfall_tdm` and on the kit-update
+level `waterfall_tdm_eco`, each with `--record` and then with `--release`.
+The run took the routed base that run `route_base_7` built at commit 7cd6a14
+(whose inputs are unchanged since). The timing ECO and the start of the
+release level's sign-off ran at commit 675e651; the kit update, its
+sign-off, the own checks, the views and both `--release` runs ran at commit
+33de5bd, whose release-level scripts do the same as 675e651's. The checkout
+was not clean, so this is not a release: release 1.3 below stays the last
+one. The release level keeps +0.319 ns of setup, short of the plan's
+0.40 ns (see Open). Both levels' rows of `runs/signoff.csv` come from
+`eco_base_5`.
 
-| Target | Specification | Main at `WINDOW_DEPTH` 9 | Source |
+| Target | Specification | Main, release level (`waterfall_tdm`) | Main, kit-update level (`waterfall_tdm_eco`) |
 | --- | --- | --- | --- |
-| Drain with backlog | 20 halfwords per crossing | 20.000 in the workload and in every backlog crossing of every bench run | bench, commit 7cd6a14 |
-| Drain with one channel holding the full packets | 20 halfwords per crossing (specification, Data stream) | 20.000 (seed 13, busy channel 5), and no idle slot for any busy channel, seeds 0 to 23 | `test=stream`, `runs/window_depth_2.rst` (depth 7: 18.168, depth 8: 19.998) |
-| Workload with a survival rate per channel | 20 halfwords per crossing, no lost hit | 20.000 and 0 | `test=stream`; seeds 14 to 400 by hand, none short |
-| One channel's ceiling | 5.25 halfwords per crossing | 5.250 | `test=stream` |
-| Lost hits below watermark | 0 | 0 | bench |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20, the same survivors | `make mutants` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | `make mutants` |
-| Die area | at most 3,700,000 um2 | 3,696,021 um2 (2,344.80 x 1,576.26 um) | `flow/config.mk` |
-| Starting utilization | 46% | 46.0% (1,076,870 um2 of cells) | `make check-floorplan` in a CI rehearsal |
-| Size | about 29,000 cells (locked plan: 58,000) | 55,810 logic cells (92% over the estimate, see the plan) | synthesis |
-| Clock skew over the `clk` registers | 0.30 ns at the tree stage (plan) | 0.206 ns at slow at the tree stage, 0.415 ns on the routed base | `route_base_7` |
-| Registers at ports within the clock mean | 0.35 ns at the tree stage | 0.065 ns at slow | `route_base_7` |
-| Setup at slow, release level | slack >= 0, 0.40 ns kept for the kit update (plan) | -0.123 ns on sign-off's parasitics of the routed base, +0.096 ns after the ECO, then -0.031 ns after the first timing round's routing (+0.268 ns before it); hold +0.063 ns | `route_base_7`, not signed off |
+| Drain with backlog | 20 halfwords per crossing | 20.000 in the workload and in every backlog crossing of every bench run | same RTL |
+| Drain with one channel holding the full packets | 20 halfwords per crossing (specification, Data stream) | 20.000 (seed 13, busy channel 5), and no idle slot for any busy channel, seeds 0 to 23 (`test=stream`, `runs/window_depth_2.rst`; depth 7: 18.168, depth 8: 19.998) | same RTL |
+| Workload with a survival rate per channel | 20 halfwords per crossing, no lost hit | 20.000 and 0 (`test=stream`; seeds 14 to 400 by hand, none short) | same RTL |
+| One channel's ceiling | 5.25 halfwords per crossing | 5.250 (`test=stream`) | same RTL |
+| Lost hits below watermark | 0 | 0 | same RTL |
+| Power at the workload, typical | at most 59 mW at the release level and 60.85 mW at the kit-update level (release 1.3's target) | 52.41 mW, 14.03 mW of it in the clock network | 53.81 mW, 14.50 mW of it in the clock network |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 8.316 ns, slack >= 0 | +0.319 ns (channel 5's `occupancy[1]` to `occupancy[6]`), +2.845 ns at typical, +3.203 ns at fast; +3.665 ns in shift | +0.208 ns (the packer's `packet_last[7]` to `take[9]`; channel 5's occupancy paths +0.228 ns), +2.833 ns at typical, +3.227 ns at fast; +3.384 ns in shift; updated rules |
+| Setup margin kept for the kit update | 0.40 ns (plan) | +0.319 ns, missed (see Open) | the update's repair, with a buffer at each of two weak drivers, and its first timing round close it |
+| Hold at fast | slack >= 0 | +0.064 ns (+0.225 ns at slow) | +0.036 ns (+0.116 ns at slow) |
+| Withdrawn cells (delay cells, buf_1, inv_1) | none at the kit-update level | the release uses the kit as it stands: 350 delay cells, 4,151 inv_1 | none of 178,936 database instances and none of 74,061 netlist instances (own check); 350 delay cells taken out, 4,151 inv_1 swapped |
+| Registers at ports within the clock mean | 0.5 ns with macros (0.35 ns at the tree stage) | 0.178 ns at slow, 0.110 ns at typical, 0.067 ns at fast; 0.065 ns at the tree stage (`route_base_7`) | 0.196 ns at slow, 0.120 ns at typical, 0.072 ns at fast |
+| Clock-pin slew at typical | 150 ps | 89.2 ps, none over | 97.0 ps, none over |
+| Clock skew over the `clk` registers | 0.30 ns at the tree stage (plan) | 0.206 ns at slow at the tree stage (`route_base_7`); 0.465 ns at slow by sign-off | 0.521 ns at slow by sign-off |
+| SRAM clock lead over the corridor registers | 1.0 ns at slow (plan) | 0.89 to 1.04 ns at slow, 0.37 to 0.43 ns at fast (project's clock report) | 0.91 to 1.06 ns at slow, 0.37 to 0.44 ns at fast (the same report on the updated kit) |
+| Clock leaf wires | none over 300 um (plan) | none over 300 um, the longest 289 um (project's clock report) | none over 300 um, the longest 289 um |
+| Static IR drop | 2% per rail | 0.455% on VDD (5.45 mV), 0.336% on VSS, each TopMetal1 strap fed only at its two ends | 0.459% on VDD (5.50 mV), 0.342% on VSS |
+| DRC (kit deck, no waiver), LVS, routing on Metal1 to Metal5, antennas | clean | DRC 0 violations (all rules); LVS, routing and antennas pass | DRC 0 violations (all rules); LVS, routing and antennas pass |
+| Frozen against the release | logic, ports, pins, pin order, outline | | no change of logic, ports, pins, pin order or outline; 420 cells added, 350 removed, 4,161 resized, 1,681 moved, 9,047 nets routed again |
+| Equivalence, netlist against RTL, gate simulation, crossings | pass | pass | pass |
+| Cell area and cells | (about 29,000 cells) | 1,235,614 um2 in 74,234 placed cells | 1,241,320 um2 in 74,307 placed cells |
+| Die area | at most 3,700,000 um2 | 3,696,014 um2 (2,344.80 x 1,576.26 um) | same outline |
+| Starting utilization | 46% | 46.0% (1,076,870 um2 of cells, `make check-floorplan`) | |
+| Size | about 29,000 cells (locked plan: 58,000) | 55,810 logic cells (92% over the specification's estimate, see the plan) | same netlist |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 (same RTL) |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | 99.6% of lines, 98.9% of branches (same RTL) |
+| Own checks (scan shift, four-state run, layout, floorplan) and their bad inputs | pass | all pass on the final database and GDS; every bad input caught | withdrawn-cell check: none left, and its bad inputs caught with the kit update's (`kit-cases`) |
+| Hand-off views read back (abstract pins, models against flat timing) | pass | LEF pins on their edges; model arcs within 2 ps (setup, hold) and 5 ps (outputs) of flat timing at every corner; each bad input caught | LEF pins on their edges; model arcs within 2 ps (setup, hold) and 5 ps (outputs) of flat timing at every corner |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks) and with `--release` (30 checks) | SIGNOFF PASS with `--record` (30 checks) and with `--release` (31 checks) |
 
 Release 1.3 (commit f370f2b, `WINDOW_DEPTH` 7) is the last signed-off
 release. It meets every target below, but not the drain with one channel
@@ -76,7 +96,7 @@ each exited with status 0.
 | Withdrawn cells (delay cells, buf_1, inv_1) | none at the kit-update level | the release uses the kit as it stands: 443 delay cells, 4,211 inv_1 | none of 165,636 database instances and none of 65,979 netlist instances (own check); 443 delay cells taken out, 4,211 inv_1 swapped |
 | Registers at ports within the clock mean | 0.5 ns with macros (0.35 ns at the tree stage) | 0.163 ns at slow, 0.096 ns at typical, 0.060 ns at fast; 0.129 ns at the tree stage | 0.175 ns at slow, 0.103 ns at typical, 0.064 ns at fast |
 | Clock-pin slew at typical | 150 ps (130 ps at the tree stage) | 79.5 ps, none over; 118.1 ps at slow at the tree stage | 86.7 ps, none over |
-| Clock skew over the `clk` registers | 0.30 ns at the tree stage (plan) | **0.396 ns** at slow at the tree stage, missed (release 1.4's flow reads 0.208 ns in trial, see Open); 0.470 ns at slow by sign-off | 0.538 ns at slow by sign-off |
+| Clock skew over the `clk` registers | 0.30 ns at the tree stage (plan) | **0.396 ns** at slow at the tree stage, missed (the present flow reads 0.206 ns at `WINDOW_DEPTH` 9, table above); 0.470 ns at slow by sign-off | 0.538 ns at slow by sign-off |
 | SRAM clock lead over the corridor registers | 1.0 ns at slow (plan) | 0.92 to 1.02 ns at slow, 0.39 to 0.42 ns at fast (project's clock report of the final database) | 0.95 to 1.04 ns at slow, 0.40 to 0.43 ns at fast (the same report on the updated kit) |
 | Clock leaf wires | none over 300 um (plan) | none over 300 um, the longest 291 um (project's clock report) | none over 300 um, the longest 291 um |
 | Slew, capacitance and fanout, port buffers | Liberty's limits | pass at every corner and mode | pass at every corner and mode, updated Liberty |
@@ -107,24 +127,45 @@ structure of our own (trunk with a tree to each strip's bands, taps per
 region, gate copies per cluster of registers with one buf_8 and one level of
 leaves, the register ring at its site), the review (`doc/design_review.rst`,
 C1 to C16, with C1 open), a timing ECO on the routed database that times and repairs
-`func` and `shift` each under its own case analysis and goes on in rounds
-until sign-off's parasitics show the plan's 0.40 ns of setup margin
-(`flow/eco.tcl`, `flow/eco_timing.tcl`, `flow/eco_modes.tcl`,
+`func` and `shift` each under its own case analysis, takes out buffer chains
+that do no work, repairs setup on sign-off's parasitics without pin swaps
+(the SPEF does not follow a swap), and goes on in rounds (three that
+repair, a fourth that measures) until sign-off's parasitics show the plan's
+0.40 ns of setup margin (`flow/eco.tcl`,
+`flow/eco_timing.tcl`, `flow/eco_modes.tcl`, `flow/buffer_chains.tcl`,
 `flow/timing_rounds.sh`, with `flow/route_again.sh` for DRT-1231), the kit
 update by script (`eco/kit_update.py`) and its ECO on the frozen release
-database, the hand-off views of both levels with their read-back check, the
+database, which also buffers weak drivers left on paths below its margin
+(`flow/weak_drivers.tcl`), sign-off of both levels of `WINDOW_DEPTH` 9 (run
+`eco_base_5`), the hand-off views of both levels with their read-back check, the
 integration notes, early sign-off of the placed database in CI, the power
 budget, and releases 1.0 to 1.3.
 
 Open:
 
-- The layout of `WINDOW_DEPTH` 9 is not signed off. Its `make signoff
-  SIGNOFF_ARGS=--record` and `make release` from a clean checkout, the kit
-  update on its frozen database, sign-off of both levels and the views are
-  still to run to the end. The ECO now routes clean, but its timing rounds
-  lose their repair to routing (+0.268 ns repaired, -0.031 ns routed) on the
-  window's ready flag to the packer, and the plan's 0.40 ns margin is not
-  reached (`runs/route_base_7.rst`).
+- Release 1.4, the layout of `WINDOW_DEPTH` 9 as a release: `eco_base_5`
+  continued from the routed base of `route_base_7` in that run's checkout,
+  so its checkout was not clean and it is not a release. A release needs
+  `make signoff SIGNOFF_ARGS=--record` and `make release` from a clean
+  checkout.
+- The plan's 0.40 ns of setup kept for the kit update is missed at the
+  release level: +0.319 ns in `eco_base_5`. The worst paths run within
+  channel 5's occupancy counter, because placement drew 8 of its 11
+  registers (and all 11 of channel 7's) about 1.1 mm east to the register
+  ring's configuration registers, which hold the watermarks. The base flow
+  keeps that placement; it is not mended. The kit update closed at +0.208 ns
+  all the same.
+- Rebuffering stops on those paths: RSZ-0074 in every timing round of the
+  release level, which therefore repaired hold only, and RSZ-0075 at each
+  driver of channel 5's occupancy path in the kit update. Why it stops there
+  was not read in OpenROAD's source. The weak-driver buffers that closed the
+  kit update (`flow/weak_drivers.tcl`) run only in the kit update; the
+  release level's ECO was not run with them, and their 0.4 ns slew limit
+  was tried on one database only.
+- The tree stage's repair builds chains of buffers in series that do no
+  work (15 to 22 buffers on channel 5's admission logic). The ECO takes them
+  out (`flow/buffer_chains.tcl`, FLW-0760), but the base flow still builds
+  them, and why repair_timing builds them was not read in its source.
 - No ECO script or patch of release 1.3 is specific to its layout. The ECO,
   its rounds and the kit update are the same scripts for the new layout, so
   none is kept outside the build.
